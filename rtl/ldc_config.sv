@@ -1,0 +1,25 @@
+module ldc_config (
+  input  logic              ring_clk,
+  input  logic              ring_rst_n,
+  input  logic              reg_wr,
+  input  logic              reg_rd,
+  input  logic [7:0]        reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic [31:0]       reg_rdata,
+  input  logic              core_clk,
+  input  logic              core_gclk,
+  input  logic              core_rst_n,
+  output logic              frame_enable,
+  input  logic              copy_req,
+  output logic              copy_done,
+  input  logic [15:0]       frame_number,
+  input  logic              axi_error,
+  output logic [11:0]       act_width,
+  output logic [11:0]       act_height,
+  output logic [3:0]        act_layer_enable,
+  output logic [3:0][39:0]  act_tex_base,
+  output logic [3:0][11:0]  act_tex_width,
+  output logic [3:0][11:0]  act_tex_height,
+  output logic [3:0][39:0]  act_mesh_base
+);
+endmodule

@@ -1,0 +1,38 @@
+module ldc_lane #(
+  parameter int LANE = 0,
+  parameter int PIXEL_SLOTS = 8,
+  localparam int SLOT_BITS = $clog2(PIXEL_SLOTS)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        frame_start,
+  input  logic [11:0]                 act_width,
+  input  logic [11:0]                 act_height,
+  input  logic [1:0]                  act_layer_enable,
+  input  logic [1:0][11:0]            act_tex_width,
+  input  logic [1:0][11:0]            act_tex_height,
+  input  logic                        coord_valid,
+  output logic                        coord_ready,
+  input  logic [1:0][17:0]            coord_u,
+  input  logic [1:0][17:0]            coord_v,
+  input  logic [1:0][63:0]            slot_valid,
+  input  logic [22:0]                 walker_progress,
+  output logic [22:0]                 lane_progress,
+  output logic                        frame_done,
+  input  logic                        fill_valid,
+  output logic                        fill_ready,
+  input  logic                        fill_urgent,
+  input  logic                        fill_column,
+  input  logic [7:0]                  fill_addr,
+  input  logic [255:0]                fill_top,
+  input  logic [255:0]                fill_bottom,
+  output logic                        sample_valid,
+  output logic [SLOT_BITS-1:0]        sample_slot,
+  output logic [1:0]                  sample_mask,
+  output logic                        sample_select,
+  output logic [39:0]                 sample_data,
+  output logic [1:0]                  sample_flags,
+  input  logic [PIXEL_SLOTS-1:0][3:0] sample_occupied,
+  output logic                        idle
+);
+endmodule

@@ -1,0 +1,28 @@
+module ldc_mesh (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  frame_start,
+  input  logic [11:0]           act_width,
+  input  logic [11:0]           act_height,
+  input  logic [3:0]            act_layer_enable,
+  input  logic [3:0][39:0]      act_mesh_base,
+  output logic                  mesh_req_valid,
+  input  logic                  mesh_req_ready,
+  output logic [39:0]           mesh_req_addr,
+  output logic [7:0]            mesh_req_len,
+  input  logic                  mesh_beat_valid,
+  output logic                  mesh_beat_ready,
+  input  logic [255:0]          mesh_beat_data,
+  input  logic                  mesh_beat_err,
+  input  logic                  mesh_beat_last,
+  output logic                  walker_coord_valid,
+  input  logic                  walker_coord_ready,
+  output logic [3:0][17:0]      walker_coord_u,
+  output logic [3:0][17:0]      walker_coord_v,
+  output logic [1:0]            lane_coord_valid,
+  input  logic [1:0]            lane_coord_ready,
+  output logic [1:0][1:0][17:0] lane_coord_u,
+  output logic [1:0][1:0][17:0] lane_coord_v,
+  output logic                  idle
+);
+endmodule

@@ -1,0 +1,5 @@
+module ldc_tile_tags (
+  input  logic clk,
+  input  logic rst_n
+);
+endmodule
