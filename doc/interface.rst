@@ -86,11 +86,10 @@ bursts split on the beat where the tile crosses a 4 KB boundary. A mesh row is
 read as one burst of ``ceil(points / 8)`` beats. At most 40 bursts are
 outstanding.
 
-``m_axi_rready`` may be low while the decoders are busy. A beat with ``rresp``
-other than OKAY (0) marks its whole tile or mesh row as failed. A failed tile
-decodes as all-zero texels, which filter to a transparent sample, and a failed
-mesh row reads as all-zero points. Either sets the sticky ``axi_error`` bit in
-STATUS. Nothing is retried.
+``m_axi_rready`` may be low while the decoders are busy. A beat whose
+``rresp`` is not OKAY (0) is taken as 32 zero bytes and sets the sticky
+``axi_error`` bit in STATUS. A tile or mesh row with such beats is decoded and
+used with those bytes at zero, and nothing is retried.
 
 ``core_rst_n`` is the interface's ARESETn. The AXI protocol shares it between
 master and slave, so the fabric must drop every outstanding read when it is

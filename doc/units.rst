@@ -63,8 +63,8 @@ Units
    Turns tile and mesh requests into AXI bursts (mesh first), splits at 4 KB
    boundaries, keeps at most 40 bursts outstanding, and routes beats in order.
    Tiles go whole and alternately to decoder 0 and 1, ten beats each with
-   ``last`` on the tenth; ``err`` is high on every beat of a tile any of whose
-   beats had an error response. Mesh beats go to the mesh unit.
+   ``last`` on the tenth. A beat with an error response is delivered as zero
+   data with ``err`` high. Mesh beats go to the mesh unit.
    ``axi_error`` is sticky until core reset. ``idle`` means nothing is queued
    or outstanding.
 
@@ -72,8 +72,7 @@ Units
    Takes a tile's ten beats and delivers its 16 records in order, channel
    fastest (record ``k = 4 subblock + channel``), one per transfer, as 16
    texels of 8 bits (texel n at bits ``8n +: 8``, column ``n mod 4`` and row
-   ``n div 4`` of the subblock). A raw tile is delivered in the same form, and
-   a failed tile as zeros.
+   ``n div 4`` of the subblock). A raw tile is delivered in the same form.
 
 ``ldc_fill``
    Assembles each subblock from its four channel records and writes it as two

@@ -1,3 +1,4 @@
+// Tile-cache bank: one 256 x 256 single-port macro
 module ldc_sram_256x256 (
   input  logic         clk,
   input  logic         ce,
@@ -6,4 +7,14 @@ module ldc_sram_256x256 (
   input  logic [255:0] wdata,
   output logic [255:0] rdata
 );
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

@@ -1,3 +1,4 @@
+// Mesh-row store: one 256 x 64 single-port macro
 module ldc_sram_256x64 (
   input  logic        clk,
   input  logic        ce,
@@ -6,4 +7,14 @@ module ldc_sram_256x64 (
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

@@ -1,0 +1,24 @@
+// Simulation model of fakeram_256x64: a write stores the word, a read
+// returns it on the next edge, and the output holds while ce_in is low.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
