@@ -140,8 +140,9 @@ node. Each node forwards a packet as follows.
   zero, carrying the register's value for a read and the written data for a
   write.
 
-The node delays every byte by the same fixed number of ring cycles, so the
-output is again a packet of six consecutive bytes. Two instances on one ring
+The node delays every byte by two ring cycles, so the output is again a
+packet of six consecutive bytes. A read takes the register's value when
+byte 2 arrives, and a write takes effect when byte 5 arrives. Two instances on one ring
 need no strap pins. A controller addresses the second instance with hop count
 one, and the first instance's reply passes the second unchanged.
 
@@ -212,8 +213,8 @@ read as zero and ignore writes. Reserved bits read as zero.
      - rw
      - mesh address bits 39:32 in bits 7:0
 
-All registers reset to zero with ``ring_rst_n``, and the frame numbers reset to
-zero with ``core_rst_n``.
+All registers reset to zero with ``ring_rst_n``. The core's frame number
+resets to zero with ``core_rst_n``, and STATUS bit 16 clears with it.
 
 Descriptor sets
 ~~~~~~~~~~~~~~~
@@ -241,8 +242,8 @@ Frame enable and standby
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 When the frame enable is written to one, the core wakes, copies the fresh sets
-and starts frame 1 (frame numbers count from one after a core reset, and wrap
-at 16 bits). Frames follow back to back while the enable stays one. When it is
+and starts frame 1. Frame numbers count from one after a core reset and wrap from
+65535 to 0. Frames follow back to back while the enable stays one. When it is
 written to zero, the frame in progress completes and is delivered, and the
 core enters standby once the last pixel has been accepted, every read has
 returned and every unit is idle. In standby its main clock tree is stopped. A
@@ -381,12 +382,14 @@ Where requests meet
    * - two ring writes to one pending register
      - the later packet wins
    * - COMMIT of a set in the ring cycle of the core's snapshot
-     - the snapshot takes the set as committed in that cycle, so the commit is
-       copied in this frame start
+     - the snapshot takes the set as it was before that cycle; the commit
+       stays fresh and is copied at the next frame start
    * - ring write to a pending set while a copy is open
      - changes the pending set only; the copy is unaffected
    * - CTRL writes less than 100 ns apart
      - the core may skip the first; it always ends with the last value
+   * - CTRL write during ``core_rst_n``
+     - reaches the core when the reset ends
    * - tile fetch and mesh fetch both waiting
      - the mesh fetch goes first; order among tile fetches is the walker's
    * - a lane read and a fill write on one bank in one cycle

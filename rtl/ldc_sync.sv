@@ -1,3 +1,4 @@
+// Two-flop synchronizer, one per bit, cleared by the destination reset
 module ldc_sync #(
   parameter int WIDTH = 1
 ) (
@@ -6,4 +7,20 @@ module ldc_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= '0;
+      second_stage <= '0;
+    end else begin
+      first_stage <= d;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign q = second_stage;
+
 endmodule

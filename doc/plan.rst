@@ -1,0 +1,250 @@
+Design plan
+===========
+
+``ldc`` is the late decoder and compositor of one eye panel. It reads up to
+four compressed texture layers, warps each through its mesh, filters one
+bilinear sample per layer and pixel, and blends the four samples back to front
+into an RGB10 pixel stream for the display output pipe. The chip carries two
+instances, one per panel, on one configuration ring. The block is one flat
+level on ASAP7 at 1.2 GHz with ten SRAM macros.
+
+The ports, registers, memory formats and the exact arithmetic are in the
+interface specification (``interface.rst``). This page explains how the block
+meets them, and derives the main sizes and margins. ``units.rst`` gives the
+promises between units.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   AXI R --> axi_master --> decoder 0/1 --> fill --> lane 0 banks (layers 0, 1)
+                 |                                \-> lane 1 banks (layers 2, 3)
+                 \--> mesh --> walker coordinates --> walker + tags --> tile requests
+                          \--> lane coordinates --> lane 0/1 --> sample file --> blender --> pixel_out
+
+The walker and the lanes step the same meshes in the same pixel order, so
+no queue of coordinates passes between them. The mesh unit runs three
+interpolators over the same mesh rows: one for the walker, ahead, and one
+for each lane, behind.
+
+For each pixel the walker finds the tiles that the footprint of every
+covering layer touches, allocates a slot for each missing tile and requests
+it. A tile is 8 by 8 texels in a fixed 320-byte slot of memory. The AXI
+master reads it as ten beats and hands it whole to one of the two decoders,
+alternately. A decoder turns one channel of one 4 by 4 subblock per cycle
+into texels, so it takes 16 cycles for a tile, and the fill unit assembles
+each subblock and writes it as two 4 by 2 blocks into the lane's banks.
+
+Each lane owns four banks of 256 words by 256 bits. A word holds one 4 by 2
+block of RGBA8 texels. Blocks are spread over the banks by the low bit of
+their x and y block coordinates, so any 2 by 2 footprint reads at most one
+word from each bank. A bank address is ``{layer within the lane, slot, block
+pair}``. Each layer has 64 slots, 32 tile columns by 2 tile rows, mapped
+directly by ``(tx mod 32, ty mod 2)``.
+
+A lane spends one pipeline pass per covering layer and pixel. A hit takes
+eleven cycles from coordinate to sample-file write: coordinate, footprint and
+weights, tag check, bank address, SRAM read with per-bank texel selection,
+cross-bank selection, horizontal interpolation, vertical interpolation,
+rounding, and write. Each sample is written into the sample file at the
+pixel's entry, and the blender takes a pixel once all four of its entries
+are written.
+
+Slot protocol
+-------------
+
+The walker records for each slot the tile it holds, its state (free,
+pending, valid) and the last pixel that uses it. A slot is reused only once
+the lane that reads its layer has passed that pixel. A lane checks a pixel
+only after the walker has handled it, and stalls while a slot that it needs
+is still pending. Lanes never request tiles. A zero-weight tap reads
+nothing, so its tile is not needed.
+
+A layer whose texture is at most 32 tiles wide keeps two whole tile rows
+resident. The walker fetches its first two tile rows at frame start and
+prefetches the next tile row into the slot row that the lane has released,
+so its tiles are read once a frame and not once a line. Wider layers are
+fetched on demand, and their lead is bounded by the 32 slot columns.
+
+At each frame end the walker waits until every pixel is handled and no slot
+is pending, which means no tile read, decode or fill is open. Both lanes
+must also have written the last sample. Only then does frame control start
+the next frame, and the frame start clears every slot and restarts pixel
+numbering. A fill that lands late can therefore never mark a slot of the
+next frame valid.
+
+The slot protocol is checked in two Murphi models before the walker and tag
+RTL were written (``slot_protocol.rst``).
+
+Sizes and margins
+-----------------
+
+Display rate
+~~~~~~~~~~~~
+
+The panel runs 2250 by 2222 pixels in total at 120 Hz, which is a pixel
+clock of 600 MHz. The core clock is twice that, so the display takes one
+pixel every two core cycles. A line lasts 4,500 core cycles, of which 4,320
+carry the 2,160 active pixels.
+
+Bandwidth
+~~~~~~~~~
+
+The AXI port returns at most one 256-bit beat per cycle, and a tile is ten
+beats, so a line has room for 450 tile fetches. In the sustained workload
+layer 0 is 2,160 texels wide, which is 270 tiles. The cache holds 32 tile
+columns, so layer 0 is fetched again on every line that enters a new tile
+row, and with texel centres on pixel centres each line needs exactly one
+tile row: 270 fetches a line, 60% of the port. The three quads are at most
+25 tiles wide each and stay resident. At 1.25 texels per pixel a quad moves
+to its next tile row every 6.4 lines, so the three quads add about
+``3 x 25 / 6.4 = 12`` fetches a line. Mesh rows cost two rows of nine beats
+per layer every 32 lines.
+
+Walker lead and outstanding reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile requested by the walker is needed by the lanes about 300 cycles of
+fabric latency plus about 40 cycles of decode and fill later, 340 cycles in
+all. At the display's rate that is 170 pixels. For layer 0 at one texel per
+pixel the walker can lead by at most 31 tile columns, 248 pixels, before it
+needs a slot that the lane still uses, which covers the 170 pixels.
+
+To keep the port busy over 300 cycles of latency, 30 tiles of ten beats must
+be in flight. A tile that crosses a 4 KB boundary is split into two bursts,
+so the AXI master allows 40 bursts outstanding.
+
+Misaligned layer 0
+~~~~~~~~~~~~~~~~~~
+
+If layer 0 is offset by a fraction of a texel in v, the vertical taps no
+longer have zero weight. On one line in eight the footprint then spans two
+tile rows across the whole width, which is 540 fetches, 5,400 beats, in a
+line of 4,500 cycles. No lead that 32 tile columns allow can cover this, so
+it is a limit of the cache geometry. The sustained workload is defined with
+texel centres on pixel centres, and the testbench measures and reports the
+misaligned case beside it.
+
+Output FIFO
+~~~~~~~~~~~
+
+With layer 0 alone a pixel costs the lanes one cycle, against two at the
+display, so the FIFO fills between the quads. Where the three quads
+overlap layer 0, a pixel costs two cycles, exactly the display's rate, and
+every fill write of layer 0 that meets a busy bank costs a lane cycle on top.
+Over the 160 pixels of an overlap layer 0 needs 20 tiles, or 80 subblock
+writes, so in the worst case the lanes fall 80 cycles, 40 pixels, behind the
+display. The FIFO holds 64 pixels, which covers that with the pipeline's
+own variation. The workload run measures it.
+
+Sample file
+~~~~~~~~~~~
+
+The sample file holds ``SAMPLE_DEPTH / 4`` pixels of four samples each. An
+entry is claimed only when its sample is written, so one lane can run that
+many pixels ahead of the other beyond its own pipeline. ``SAMPLE_DEPTH`` is
+32 in the plan, which gives 8 pixels, and 24 to 48 are accepted. Its value
+is chosen at the first synthesis.
+
+Throughput
+~~~~~~~~~~
+
+Each lane spends one pass per covered layer, so with four layers each lane
+handles two layers and a pixel takes two cycles: one pixel per two cycles on
+cache hits, the display's rate. Pixels with fewer layers go up to one pixel
+per cycle.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - clock
+     - frequency
+     - registers
+   * - ``core_clk``
+     - 1.2 GHz
+     - always-on branch: reset synchronizer, frame control, handshake side
+       of the configuration, root clock gate
+   * - ``core_gclk``
+     - 1.2 GHz
+     - behind the root clock gate: every other core register and all ten
+       SRAMs, with clock gates inferred on register enables below it
+   * - ``ring_clk``
+     - 100 MHz
+     - ring node and the pending, committed and transfer sets
+
+The clocks are asynchronous to each other. Every crossing goes through a
+two-stage synchronizer (``ldc_sync``), or is data held stable and captured
+under a synchronized request and acknowledge.
+
+Each domain has its own reset synchronizer, which asserts asynchronously and
+releases after two clock edges. Registers use synchronous reset from it. While
+a domain's reset is asserted, every clock gate in it is forced open, so every
+register sees its reset, and the handshake outputs (``m_axi_arvalid``,
+``m_axi_rready``, ``pix_valid``, ``cfg_out_valid``) are ANDed with the raw
+reset so that they fall as soon as it is asserted.
+
+Scan uses the ASAP7 scan flip-flop (inverting output), with chains of at most
+1,000 flip-flops, one clock domain per chain, and none ending on a
+synchronizer's first stage. In shift mode ``scan_en`` opens every clock gate
+and ``scan_mode`` bypasses the reset synchronizers.
+
+Standby
+-------
+
+Standby is frames disabled with the clock running. Frame control closes the
+root clock gate only at the drain point: the last pixel accepted, the output
+FIFO empty, no read outstanding, walker and lanes idle, and the port outputs
+low. The main clock tree then stops above the leaf gates, and only the small
+always-on branch toggles. A CTRL write of one reaches frame control through
+the always-on handshake, which reopens the gate, waits four cycles and
+starts a frame.
+
+The standby figure is standard-cell power in standby over that of the
+four-layer workload, at most 15%. Leaf gates alone cannot meet it, since the
+clock tree above them costs more than the allowance.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The tile banks sit at the west and east
+edges, their texel selection in the channel between their columns, the
+filter lanes beside them, the sample file and blender between the lanes,
+and the AXI port at the north, above the decoders.
+
+.. code-block:: text
+
+   +-------------------------------------------------------------+
+   |  mesh 0          AXI slice, decoders, fill          mesh 1  |
+   |                  walker, tags                               |
+   | +----+  +----+                              +----+  +----+  |
+   | |bank|  |bank|   lane 0    sample    lane 1  |bank|  |bank|  |
+   | | MY |  | R0 |   filter    file      filter  | MY |  | R0 |  |
+   | +----+  +----+                              +----+  +----+  |
+   | +----+  +----+                              +----+  +----+  |
+   | |bank|  |bank|             blender          |bank|  |bank|  |
+   | | MY |  | R0 |                              | MY |  | R0 |  |
+   | +----+  +----+                              +----+  +----+  |
+   |  ring, config, frame ctrl          FIFO, pixel pins (east)  |
+   +-------------------------------------------------------------+
+
+Lane 0's four banks stand flush with the west core edge as a 2 by 2 group.
+The fakeram has its pins on its left long edge, so the outer column is
+mirrored and faces east and the inner column is upright and faces west, with
+a channel of about 20 um between them. Lane 1's group is the mirror image at
+the east edge. The mesh SRAMs stand upright above their lanes' banks.
+ASAP7 is a FinFET process, so no macro is rotated by 90 degrees.
+
+The outline is square and sized for 52% starting utilization, that is,
+synthesized standard-cell area plus macro area over core area, as
+``initialize_floorplan`` takes it. The ten macros cover 23,748 um2. The
+core size is fixed at RTL freeze from the measured cell area.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, which joins
+the M1 rails through straps on the lower layers and reaches the SRAM supply
+pins on M4. The static drop is at most 3% per rail. At most 32% of the cells
+are SLVT, and LVT and RVT are free.
