@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ldc_tb",
-    "files": ["tb/ldc_tb.sv"],
+    "files": [
+      "tb/ldc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=hits", "+test=workload"]
+    "plusargs": [
+      "+test=hits",
+      "+test=workload",
+      "+test=workload_offset",
+      "+test=standby",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=errors",
+      "+test=edges",
+      "+test=frames",
+      "+test=ring",
+      "+test=skew",
+      "+test=stalls"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ldc_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ldc_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/ldc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

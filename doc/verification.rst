@@ -1,0 +1,441 @@
+Verification plan
+=================
+
+The top-level testbench ``tb/ldc_tb.sv`` (module ``ldc_tb``) checks ``ldc``
+through its ports alone, as the interface specification describes them. It
+holds one instance ``dut`` with default parameters, a fabric memory on the
+AXI port, a display on the pixel port and a ring controller on the
+configuration ring. Every pixel that leaves the block is compared with the
+reference model (``model/ldc_model.py``), and the port rules are checked on
+every cycle. The bench was written from the interface specification and the
+requirements, not from the RTL.
+
+Each run is one simulation, chosen with ``+test=NAME``. The sign-off
+appends ``+period_ns=0.833``, which sets the ``core_clk`` period. The ring
+clock is 10 ns with its own phase. Both resets are asserted from time zero
+and released at 200 ns (ring) and 237 ns (core). Scan inputs stay at zero.
+
+Building and running
+--------------------
+
+.. code-block:: text
+
+   python3 tests/gen_cases.py            # rewrites tests/cases from the model
+   verilator --binary --timing -Wno-fatal --top-module ldc_tb -Irtl \
+       tb/*.sv rtl/*.sv tests/models/*.sv -j 4 -CFLAGS -O2
+   obj_dir/Vldc_tb +test=workload +period_ns=0.833
+
+A run passes when its last line is ``BENCH PASS``. The first failed check
+prints ``BENCH FAIL`` with the reason and ends the run. Every run has a
+watchdog (100 us of simulated time, 200 us for the two workload runs).
+``+verbose`` prints each ring byte.
+
+Case data
+---------
+
+``tests/gen_cases.py`` builds each run's memory, register writes and
+expected images with the model and writes them to ``tests/cases/NAME/``.
+The bench reads them with ``$readmemh``. The first line of each file names
+the generator, and entry 0 holds the number of entries that follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - file
+     - entry
+     - contents
+   * - ``memory.hex``
+     - 76 hex digits
+     - bits 297:296 response (0 OKAY, 2 SLVERR, 3 DECERR), 295:256 beat
+       address, 255:0 data. Meshes and directed tiles are written here.
+   * - ``ring.hex``
+     - 22 hex digits
+     - bits 87:80 step, 79:72 operation, 71:64 register, 63:32 data, 31:0
+       expected read value
+   * - ``images.hex``
+     - 16 hex digits
+     - bits 63:48 width, 47:32 height, 31:0 offset of the image's first
+       pixel in ``pixels.hex``
+   * - ``pixels.hex``
+     - 8 hex digits
+     - one 30-bit pixel per line, in raster order
+
+A ring step is sent as a burst of back-to-back packets. The operations are
+a write, a read whose value must match, a *watch* of one TAKEN register,
+and a write that is repeated while the bench waits for the step to be taken.
+With a watch the bench reads STATUS and the TAKEN register first, sends the
+step, and then polls until the TAKEN register changes. The new value is the
+frame that took the step.
+
+Every byte that no case writes is the hash of its address that the
+reference model defines, so textures are random tiles (about half of them
+raw, the others with widths 0 to 15) and cost no file space.
+
+The bench
+---------
+
+Fabric memory
+~~~~~~~~~~~~~
+
+The fabric accepts addresses with ``m_axi_arready`` high, or low at random
+in a set share of cycles. Each burst's first beat is offered a fixed number
+of cycles after its address was taken (300 cycles, 250 ns, unless a run says
+otherwise), and beats follow in order, one a cycle, with ``m_axi_rvalid``
+dropped at random in some runs. An error beat carries the inverted hash, so
+data that the block fails to zero shows up in the pixels. While
+``core_rst_n`` is low the fabric drops every outstanding read, as the
+interface specification requires of integration.
+
+Display
+~~~~~~~
+
+The display is either always ready, ready at random, or a raster. The raster
+has lines of 4,500 core cycles. The first 4,320 are active video, with
+``pix_ready`` high on every second cycle, and the rest is blanking. Two
+blank lines (9,000 cycles) come before the first active line, counted from
+the CTRL write that starts the frame. This is much shorter than the
+display's 62 lines, so the first line is harder to meet than in the real
+display. An underflow is a cycle of active video with ``pix_ready`` high and
+``pix_valid`` low, counted until the frame's last pixel has been taken.
+
+Ring controller
+~~~~~~~~~~~~~~~
+
+One process owns ``cfg_in_valid`` and ``cfg_in_data`` and changes them on
+the falling edge of ``ring_clk``, from a queue of bytes and idle cycles. A
+monitor frames the output as a node does. In normal operation every request
+expects one reply, in order, with header ``0x80`` (write) or ``0xC0``
+(read), the same address, and for a write the same data. The delay from a
+request's first byte to its reply's first byte must be the same for every
+packet. The ring run reads raw output packets instead.
+
+Checks on every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - interface
+     - check
+   * - pixels
+     - Every frame is compared whole with the model's image: pixel count,
+       every ``pix_data``, ``pix_sof`` on the first pixel only, ``pix_eol``
+       on the last pixel of each line. A frame starts at ``pix_sof``.
+       ``pix_valid`` and the pixel are held until ``pix_ready``.
+   * - AXI address
+     - ``arid`` 0, ``arsize`` 5, ``arburst`` INCR, ``arcache`` 0011,
+       ``arprot`` 000, address 32-byte aligned, at most 10 beats, no burst
+       across a 4 KB boundary, at most 40 bursts outstanding. ``arvalid`` and
+       every ``ar*`` field are held until ``arready``. Every burst is a whole
+       tile of a texture that the run configures, one side of a tile split
+       at a 4 KB boundary, or a mesh row of ``ceil(points / 8)`` beats.
+   * - AXI data
+     - Beats are counted against their bursts. A run that still has reads
+       open when it waits for the block to go idle fails at its time limit.
+   * - resets
+     - While ``core_rst_n`` is low, ``m_axi_arvalid``, ``m_axi_rready`` and
+       ``pix_valid`` are low, checked at every edge and 1 ps after the reset
+       is asserted in the middle of a cycle. While ``ring_rst_n`` is low,
+       ``cfg_out_valid`` is low. No handshake output is unknown after reset.
+   * - ring
+     - One reply per request, in order, with the fixed delay.
+
+Expected images follow *epochs*. An epoch says that from frame *f* on (frames
+counted at the pixel port from the start of the run) the block shows image
+*i*. A run adds an epoch when it knows where a change takes effect, either
+because frames were stopped in between or because a TAKEN register gave the
+frame number. After a core reset the frame numbers of the block restart at
+one, and the bench drops the frame that the reset cut off.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - run
+     - stimulus and checks
+     - review findings
+     - figures
+   * - ``hits``
+     - 200 by 12 pixels, four layers at 1.25 texels per pixel on both axes
+       over 256 by 16 textures, which fit the 64 slots whole. Two frames,
+       display always ready. The rate is measured over the pixels of the
+       second frame that leave after its last tile beat.
+     - R10 (depth 32)
+     - ``hit_cycles_per_kpixel``, target at most 2,000
+   * - ``workload``
+     - The sustained workload: 2,160 by 24 pixels. Layer 0 covers the width
+       at one texel per pixel with texel centres on pixel centres. Layers 1
+       to 3 are quads 192 by 40 texels at 1.25 texels per pixel, placed 20
+       pixels apart, with their tile-row changes on the same lines. Fabric
+       latency 300 cycles, raster display.
+     - R1
+     - ``underflow_cycles``, target 0; ``active_start_ns`` and
+       ``active_end_ns`` bound the activity for power
+   * - ``workload_offset``
+     - As ``workload`` with layer 0 moved down 1/16 texel, so one line in
+       eight needs two tile rows of layer 0 across the width. This is a
+       limit of the cache geometry, so the run passes on correct pixels
+       whatever the underflow count.
+     - R2
+     - ``offset_underflow_cycles``, reported
+   * - ``standby``
+     - One frame, CTRL written to 0 during it. Once the block is idle, every
+       frame that started must have arrived whole and ``m_axi_arvalid``,
+       ``m_axi_rready`` and ``pix_valid`` must be low. They must stay low
+       through 12,000 cycles of standby with the clock running. A CTRL write
+       of 1 alone then starts the next frame, which must arrive whole. A
+       layer set committed in a second standby is shown by the frame that
+       the next wake starts.
+     - R4, R5
+     - ``standby_start_ns``, ``standby_end_ns`` bound the idle stretch
+   * - ``reset_core``
+     - 256 by 24 pixels, four layers at 1.25 texels per pixel over textures
+       42 tiles wide, random display. ``core_rst_n`` is asserted in the
+       middle of a cycle after 1,500 pixels, with reads outstanding and a
+       pixel waiting at the port, and held for 600 cycles or more. The ring
+       side must keep STATUS and TAKEN. The release comes in the middle of a
+       ring cycle, with a CTRL write of 1 starting in that cycle. The first
+       two frames after it must match, every TAKEN register must read 1 (the
+       first copy takes every committed set) and STATUS must read frame 2.
+     - R3, R9
+     - ``reset_outstanding_reads``, ``first_read_after_reset_cycles``
+   * - ``reset_ring``
+     - 96 by 16 pixel frames running. ``ring_rst_n`` cuts a read packet in
+       half and is held while the pixel port shows three more frames. A
+       CTRL write of 0 sent during the reset must be dropped. The longest
+       pause at the pixel port in that time must not exceed the longest one
+       before the reset by more than a quarter and 100 cycles. A read sent
+       in the first ring cycle after the release must be answered whole or
+       dropped whole. CTRL and TAKEN then read zero. Layer 1 alone is
+       written and committed with a new texture, and the frames from the one
+       that took it show it over the old sets of the other layers.
+     - R3, D6
+     - ``frames_in_ring_reset``, ``pixel_gap_before_ring_reset``,
+       ``pixel_gap_in_ring_reset``, ``first_cycle_read_answered``
+   * - ``errors``
+     - 64 by 32 pixels at one texel per pixel. Layer 1 holds directed tiles:
+       every width 0 to 15 in whole tiles, mixed widths, and raw tiles.
+       SLVERR and DECERR beats sit in tiles of layers 2 and 3, on both sides
+       of 4 KB boundaries, and on a mesh row of layer 0. Texture bases split
+       tiles after 1 and 5 beats, and end one tile exactly on a boundary.
+       STATUS bit 16 must be clear before and set after. Every error beat
+       must have been read and at least three bursts must end on a 4 KB
+       boundary.
+     - (formats)
+     - ``error_beats_sent``, ``split_bursts``
+   * - ``edges``
+     - 192 by 96 pixels, four quads at 1, 1.25, 0.75 and 1 texels per pixel
+       over textures of 54 to 90 texels, each sheared by 1/64 texel a pixel
+       so that samples within two texels of each of its four edges fall on
+       all 64 sub-texel phases (the generator checks this). Mesh points
+       around the quads lie at negative, wrapped coordinates, and a quarter
+       of the pixels are outside every layer.
+     - R8
+     -
+   * - ``frames``
+     - 96 by 32 pixels, fabric latency 100. Five steps follow frame after
+       frame, each sent as soon as the previous one has been taken: a new
+       texture base on a small layer (R6), the active size written as 80 by
+       40 in mid-frame (D1), the old base back with layer 0 disabled, a new
+       mesh base and texture size, and all five sets together. Each commit is
+       followed at once by a write of a different value to the pending set,
+       which is repeated while the bench polls, so that some land during a
+       copy (R7, D2). Those values must never show. Every step must be taken
+       by a later frame than the one before, within three frames of the
+       STATUS read before it. At the end every TAKEN register must name the
+       frame of the last step that committed its set. Layer 3 is a narrow
+       layer whose first covered pixel lies in tile row 2 in every frame.
+     - R6, R7, D1, D2, D3
+     - ``copy_open_reads``
+   * - ``ring``
+     - With frames off: every register written with ones, then with a
+       pattern, and read back against the model (reserved and ignored bits
+       read as zero); unlisted addresses read zero and ignore writes; STATUS
+       and TAKEN ignore writes; COMMIT reads zero. Then raw packets: requests
+       with hop counts 1, 63 and 5 go on with the count decremented and
+       unchanged otherwise; replies with hop counts 0, 63 and 5 go on
+       unchanged; packets cut after 3 and 5 bytes by an idle cycle do
+       nothing; five packets back to back give five packets back to back.
+     - D5
+     - ``ring_delay_cycles``, ``ring_fragments``
+   * - ``skew``
+     - 256 by 32 pixels, ``m_axi_rvalid`` low in 40% of cycles. One lane's
+       layers hit small textures at 0.75 texels per pixel (one of them only
+       on the left half) while the other lane's layers turn by about 20
+       degrees at 1.25 texels per pixel over large textures, one of them
+       narrow, and wait for fills. The second frame swaps the lanes.
+     - R10
+     -
+   * - ``stalls``
+     - ``arready`` and ``rvalid`` low in 30% of cycles, display ready in 50%,
+       fabric latency 60. Frames of 1 by 1, 33 by 3 (layer 1 off), 100 by 20
+       and 40 by 4 (no layer, all black) pixels, then two quads turned by 45
+       degrees either way over 48 by 48 textures. While the one-pixel frames
+       run, STATUS is read 150 times. Its frame number must never go back,
+       and at least one read must show a copy open (bit 17).
+     -
+     - ``frames``, ``copy_open_reads``
+
+Every run also prints ``cycles``, ``bursts``, ``beats`` and
+``outstanding_peak``.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - finding
+     - covered by
+   * - R1
+     - ``workload``, underflow_cycles against the target of zero
+   * - R2
+     - ``workload_offset``, reported as a limit
+   * - R3
+     - ``reset_core`` and ``reset_ring`` (outputs low from the moment of
+       assertion, access in the first cycle after release); the four-state
+       reset run and the gate-level runs of the sign-off
+   * - R4
+     - ``standby``, drain point and outputs low
+   * - R5
+     - ``standby``, wake from a CTRL write alone
+   * - R6
+     - ``frames``, texture-base change on a small layer
+   * - R7
+     - ``frames``, commits on every frame and writes during a copy
+   * - R8
+     - ``edges``
+   * - R9
+     - ``reset_core``, fabric drops reads with the reset
+   * - R10
+     - ``hits`` at the default depth, and ``skew``
+   * - R11
+     - a timing finding, covered by the placed and routed timing of the flow,
+       not by the bench
+
+The counterexamples of the slot protocol models (see the slot protocol
+page) meet the block in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - run
+   * - a narrow layer whose prefetched row is replaced by demand fetches,
+       at long fabric latency
+     - ``skew`` (narrow layer turned by 20 degrees, 300 cycles)
+   * - a texture-base change between frames with reads in flight
+     - ``frames``
+   * - a narrow layer whose first covered pixel lies in tile row 2, in the
+       frame after one that used the same slots
+     - ``frames`` (layer 3)
+   * - a narrow layer that steps back a tile row while its next row is
+       prefetched
+     - ``stalls`` (quads turned by 45 degrees), ``skew``
+   * - hits on pending prefetched tiles with short fill latency
+     - ``stalls`` (60 cycles)
+   * - tile requests held while a layer comes back to a recent tile
+     - ``stalls`` (``arready`` low in 30% of cycles)
+   * - a wide layer at its lead limit with slow lanes
+     - ``workload``, ``skew``
+
+Results
+-------
+
+The table gives the runs of the RTL as it stood when this page was written,
+with the wall time of each run in Verilator 5.046 (one thread, ``-O2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - run
+     - result
+     - seconds
+     - figures
+   * - ``hits``
+     - pass
+     - 0.3
+     - hit_cycles_per_kpixel 2000 over 2,014 pixels (target at most 2,000)
+   * - ``workload``
+     - pass
+     - 2.0
+     - underflow_cycles 447 (target 0, not met)
+   * - ``workload_offset``
+     - pass
+     - 2.1
+     - offset_underflow_cycles 1389
+   * - ``standby``
+     - fail
+     - 0.1
+     - ``m_axi_rready`` is still high once the block has drained
+   * - ``reset_core``
+     - pass
+     - 1.2
+     -
+   * - ``reset_ring``
+     - pass
+     - 0.6
+     -
+   * - ``errors``
+     - pass
+     - 0.1
+     - error_beats_sent 8, split_bursts 9
+   * - ``edges``
+     - pass
+     - 0.4
+     -
+   * - ``frames``
+     - pass
+     - 0.7
+     - each step taken by the next frame
+   * - ``ring``
+     - pass
+     - 0.1
+     - ring_delay_cycles 2
+   * - ``skew``
+     - pass
+     - 1.3
+     -
+   * - ``stalls``
+     - pass
+     - 0.6
+     - 21 frames, copy_open_reads 6
+   * - all twelve
+     -
+     - 9.5
+     -
+
+With every register of the RTL started at random (Verilator
+``--x-initial unique``, seeds 1 to 3) and at all ones, seven of the runs were
+repeated. Seed 2 fails every run that starts frames: a tile read at an address
+that no case configures follows the first CTRL write, before the first frame
+start. The other starts pass. Line coverage of the RTL over all twelve runs,
+measured with Verilator's line and toggle coverage, is 94% or more in every
+unit apart from the clock-gate and reset-synchronizer wrappers, whose scan
+inputs never move. The sign-off's own coverage, mutant and gate-level checks were not run
+here.
+
+Limits of the bench
+-------------------
+
+* The bench sees only the ports, so lane skew, slot reuse and the sample-file
+  lead are exercised but not measured. The unit tests of the walker cover the
+  slot rules directly.
+* A packet sent in the first ring cycle after ``ring_rst_n`` rises may be
+  dropped by the node while its reset synchronizer releases. The
+  specification does not say, so the bench accepts a whole reply or nothing,
+  and fails on anything else.
+* The hit rate is measured on one layout. It depends on the frame being
+  long enough after the last tile arrives (at least 400 pixels, or the run
+  fails).
+* The underflow target is judged from the figure. The ``workload`` run
+  itself passes on correct pixels, so that a performance shortfall does not
+  hide functional results.
