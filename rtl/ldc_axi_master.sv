@@ -235,6 +235,11 @@ module ldc_axi_master (
   logic         beat_free;
   logic         r_accept;
 
+  // Ready only while a burst is open, so that rready is low at the drain
+  // point where the root gate may stop this register.
+  logic read_open;
+
+  assign read_open = (outstanding != '0) | burst_push;
   assign r_accept = m_axi_rvalid & m_axi_rready;
   assign beat_free = ~beat_valid | beat_take;
 
@@ -247,7 +252,7 @@ module ldc_axi_master (
       if (beat_free) begin
         beat_valid <= r_skid_valid | r_accept;
         r_skid_valid <= 1'b0;
-        m_axi_rready <= 1'b1;
+        m_axi_rready <= read_open;
       end else if (r_accept) begin
         r_skid_valid <= 1'b1;
         m_axi_rready <= 1'b0;
@@ -330,6 +335,6 @@ module ldc_axi_master (
     assign dec_slot[d] = route.slot;
   end
 
-  assign idle = ~request_valid & (outstanding == '0) & ~beat_valid & ~r_skid_valid;
+  assign idle = ~request_valid & (outstanding == '0) & ~beat_valid & ~r_skid_valid & ~m_axi_rready;
 
 endmodule
