@@ -32,6 +32,8 @@ module ldc_walker (
   output logic             idle
 );
 
+  localparam logic [5:0] PREFETCH_IN_FLIGHT = 6'd3;
+
   // Tile columns of one axis for a sample point: {in_range, two, low}. The taps
   // lie in tile low, and also in low + 1 when two is set. A tap of zero
   // weight, or one clamped onto its neighbour, adds no tile.
@@ -353,7 +355,27 @@ module ldc_walker (
     logic [4:0] prefetch_column_q;
     logic       prefetch_request;
 
-    assign prefetch_request = prefetch_active_q & ~prefetch_inflight_q & ~taken_all_q;
+    // Prefetch only while the layer has few tiles in flight. Reads return in
+    // order, so a burst of row prefetches would otherwise sit ahead of the
+    // demand fetches of layer 0 and starve the lanes for hundreds of cycles.
+    logic [5:0] pending_count_q;
+    logic [1:0] fills_here;
+
+    assign fills_here = {1'b0, fill_done_valid[0] & (fill_done_layer[0] == 2'(l))}
+                      + {1'b0, fill_done_valid[1] & (fill_done_layer[1] == 2'(l))};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_start) begin
+        pending_count_q <= '0;
+      end else if (pending_count_q + {5'd0, alloc_valid[l]} >= {4'd0, fills_here}) begin
+        pending_count_q <= pending_count_q + {5'd0, alloc_valid[l]} - {4'd0, fills_here};
+      end else begin
+        pending_count_q <= '0;
+      end
+    end
+
+    assign prefetch_request = prefetch_active_q & ~prefetch_inflight_q & ~taken_all_q
+                            & (pending_count_q < PREFETCH_IN_FLIGHT);
 
     assign op_valid[l] = head_valid | prefetch_request;
     assign op_lookup[l] = ~head_valid | (todo != 4'd0);
