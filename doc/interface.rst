@@ -129,7 +129,9 @@ the controller. Each packet is six bytes on consecutive valid cycles:
      - data bits 7:0, 15:8, 23:16 and 31:24
 
 A node frames a packet from the first valid byte after an idle cycle, or after
-the sixth byte of the previous packet. An idle cycle inside a packet discards
+the sixth byte of the previous packet. After ``ring_rst_n`` rises, the node
+takes bytes from the third rising edge of ``ring_clk`` on; a packet that
+starts earlier is dropped whole. An idle cycle inside a packet discards
 it, and the bytes already forwarded are discarded the same way by the next
 node. Each node forwards a packet as follows.
 
@@ -213,7 +215,9 @@ read as zero and ignore writes. Reserved bits read as zero.
      - rw
      - mesh address bits 39:32 in bits 7:0
 
-All registers reset to zero with ``ring_rst_n``. The core's frame number
+Address bits that are ignored (TEX_BASE_LO bits 4:0, MESH_BASE_LO bits
+8:0) are not stored and read as zero. All registers reset to zero with
+``ring_rst_n``. The core's frame number
 resets to zero with ``core_rst_n``, and STATUS bit 16 clears with it.
 
 Descriptor sets
@@ -241,12 +245,15 @@ core cycles), whether or not frames run.
 Frame enable and standby
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+A global set with a non-zero active size must have been committed before
+the frame enable is first written to one, and again after a core reset.
 When the frame enable is written to one, the core wakes, copies the fresh sets
 and starts frame 1. Frame numbers count from one after a core reset and wrap from
 65535 to 0. Frames follow back to back while the enable stays one. When it is
 written to zero, the frame in progress completes and is delivered, and the
 core enters standby once the last pixel has been accepted, every read has
-returned and every unit is idle. In standby its main clock tree is stopped. A
+returned and every unit is idle. In standby its main clock tree is stopped, and
+``m_axi_arvalid``, ``m_axi_rready`` and ``pix_valid`` are low. A
 write of one to CTRL is enough to resume.
 
 Resets
@@ -397,8 +404,8 @@ Where requests meet
        its buffer is full
    * - a lane and the walker on one slot
      - a lane never reads a slot before the walker has passed the pixel, and
-       the walker never reuses a slot before both lanes have passed its last
-       use
+       the walker never reuses a slot before the lane that reads its layer
+       has passed its last use
    * - a lane and the blender on one sample-file entry
      - the lane holds its sample until the blender has taken the entry's
        previous pixel

@@ -41,8 +41,11 @@ Units
    Fetches mesh rows through its request port (address, ``len`` = beats - 1)
    and receives their beats in order on the beat port (``last`` on the final
    beat of each request, ``err`` for an error response). It keeps rows three
-   deep in each lane's ``ldc_sram_256x64`` (one word per column, holding the
-   points of the lane's two layers) and runs one interpolator for the walker
+   deep in each lane's ``ldc_sram_256x64``, in thirds of 85 words. A word
+   holds two neighbouring columns of one layer, ``{P(2j + 1), P(2j)}``, at
+   address ``85 * (row mod 3) + {j, layer bit}``, so a beat of eight points
+   is four plain writes and needs no read-modify-write. Rows are fetched one
+   burst per row and layer. It runs one interpolator for the walker
    (all four layers) and one for each lane (its two layers), each delivering
    one pixel's coordinates per transfer in pixel order from ``frame_start``,
    exactly as the interface specification's sampling section gives them.
@@ -56,8 +59,11 @@ Units
    current tile is in the banks; it falls when the slot is reallocated and at
    ``frame_start``. ``fill_done_*`` marks a slot valid. ``walker_progress``
    counts the pixels whose tiles are all allocated. The walker never
-   reallocates a slot whose last use is not below both ``lane_progress``
-   values.
+   reallocates a pending slot, nor one whose last use is not below the
+   ``lane_progress`` of the lane that reads the layer (layer l is read by
+   lane ``l >> 1``). Row prefetch of a narrow layer keeps at most three of
+   the layer's tiles in flight, so that prefetches never queue far ahead of
+   demand fetches in the in-order read stream.
 
 ``ldc_axi_master``
    Turns tile and mesh requests into AXI bursts (mesh first), splits at 4 KB
@@ -91,7 +97,10 @@ Units
    bit 1 within the tile}``. A lane takes one coordinate transfer per pixel,
    works on a pixel only when its number is below ``walker_progress``, and
    spends one pipeline pass per covered layer (one pass for a pixel with
-   none). It stalls while a slot it needs is not valid. A read of a slot
+   none). A coordinate taken in cycle t gives its sample-file write in
+   cycle t + 10 when nothing stalls. A zero-weight tap is replaced by its
+   neighbour, so its slot is never checked and its word never read. It
+   stalls while a slot it needs is not valid. A read of a slot
    that the tag stage saw valid follows every fill write accepted before
    that. ``lane_progress`` counts the pixels whose bank reads are done.
    ``frame_done`` is high from the write of the frame's last pixel until
@@ -110,9 +119,11 @@ Units
    pointer.
 
 ``ldc_blender``
-   Two stages for each of the four over operations, layer 0 first, and the
-   flags carried alongside. It takes one pixel per cycle when the output
-   side has room.
+   An input register, then two stages for each of layers 1 to 3 (product
+   and rounding in carry-save form, then add and clamp). Layer 0 is blended
+   over zero, which gives the sample itself, so it needs no stage. The flags
+   travel alongside. It takes one pixel per cycle when the output side has
+   room, and the whole pipeline stalls together.
 
 ``ldc_pixel_out``
    The output FIFO and the port register slice. ``pix_valid`` comes from a

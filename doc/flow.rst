@@ -1,0 +1,334 @@
+Implementation flow
+===================
+
+``ldc`` is implemented flat on ASAP7 by our own Yosys and OpenROAD scripts in
+``flow/``, one script per stage, driven by the top ``Makefile``. Each stage
+reads the checkpoint of the stage before it and writes its own under
+``build/ldc``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - stage
+     - script
+     - checkpoint
+     - work
+   * - synth
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - Yosys with the slow-corner libraries, clock gates, flop mapping
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - outline, macros, rows and taps, pins, scan flops
+   * - pdn
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - power grid from M1 to M9, supply checks
+   * - place
+     - ``flow/place.tcl``
+     - ``4_place.odb``
+     - port buffers, timing-driven global placement, repair, legalization
+   * - reports
+     - ``flow/report.tcl``
+     - ``reports/``
+     - slow-corner timing, failing paths by unit, cells and Vt mix
+
+Routing and the clock tree follow the same pattern and are not written yet.
+Nothing in these stages fixes a wire or a layer that they will need.
+
+Running the flow
+----------------
+
+``make place`` runs every stage up to placement, ``make reports`` and
+``make image`` (a PNG of the placed design) follow it, and ``make ci-flow``
+adds the checks that CI runs. Settings live in ``flow/config.mk``, grouped by
+stage. ``NUM_CORES`` (4 by default) is the thread count of every OpenROAD
+step. Placement results repeat only at a fixed thread count, so figures are
+compared at the same value.
+
+A stage reruns when the content of one of its inputs or one of its settings
+changes, not when a date does. Before each stage, make writes a key file
+holding the stage's settings, the tool version and a SHA-256 hash of each
+input (scripts, sources, libraries and the previous checkpoint), and it
+replaces the key only when that text changes. The stage's checkpoint depends
+on the key alone. Touching a file, or a previous stage that reruns and
+writes the same netlist, therefore leaves the later stages alone. Every tool
+writes its log to ``build/ldc/logs``, and a failing stage prints the end of
+it.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and maps at the slow corner (SS,
+0.63 V, 100 C) to the LVT, RVT and SLVT libraries. ABC maps for delay against
+the 833 ps period and picks the LVT cells, since they come first. SLVT cells
+come only from timing repair in OpenROAD, which keeps their share under the
+specification's 32%. Adders use the Kogge-Stone map and multipliers Booth
+encoding.
+
+``rtl/ldc_clock_gate.sv`` is a latch-and-AND model for simulation. Synthesis
+reads ``flow/ldc_clock_gate_cell.v`` in its place, which is one
+``ICGx1_ASAP7_75t_R`` with the test enable on SE.
+
+Leaf clock gates are inferred by Yosys ``clockgate`` on ``ICGx1_ASAP7_75t_R``
+for every enable shared by at least four flops. The RTL writes most
+registers with the synchronous reset ahead of the enable. Yosys leaves such a
+register ungated, because a gate on the enable alone would swallow the reset.
+The flow therefore rewrites each of them first as a plain enable register
+whose enable is ``enable | reset`` and whose data is zero during reset. The
+inferred gate then opens while reset is asserted, as the design requires of
+every gate, and the register still sees its reset. Each inferred gate has its
+SE pin on ``scan_en``, so it opens in scan shift like the gates in the RTL.
+
+Flops map to ``DFFHQNx1`` (``DFFHQx4`` is on the don't-use list because it
+has no scan twin), and keep their register names. The asynchronous flops of
+the two reset synchronizers map to ``DFFASRHQNx1``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is square and sized for 52% starting utilization, the synthesized
+cell area plus the macro area over the core area, as ``initialize_floorplan``
+counts it. The side is rounded up to a multiple of 2.16 um, which is 8 rows,
+45 M4 tracks and 40 sites, so the rows, the tracks and the site grid all start
+together at the core origin. The die adds a margin of 2.16 um on each side for
+the pins.
+
+For the first synthesis of the full RTL (see Results), the numbers are:
+
+.. code-block:: text
+
+   macros        8 x 33.25 x 84 + 2 x 16.72 x 42   = 23,748 um2
+   cells (LEF)                                     = 18,844 um2
+   side          sqrt(42,592 / 0.52) = 286.2 um    -> 287.28 um
+   die           287.28 + 2 x 2.16                 = 291.60 um
+
+``CORE_SIDE`` in ``flow/config.mk`` fixes the side at RTL freeze. Until then
+it is empty and the side follows each synthesis.
+
+Macros
+~~~~~~
+
+The macros are found by master and instance path, never by a fixed list. The
+tile-cache banks are the ``fakeram7_256x256`` instances under ``g_lane[k].``,
+sorted by their bank index, and the mesh SRAMs are the two ``fakeram_256x64``
+instances, the first by name serving lane 0.
+
+Each lane's four banks form a 2 x 2 group against its own side of the core,
+lane 0 at the west edge and lane 1 at the east edge. The fakeram pins are all
+on the left long edge, on M4. In lane 0 the outer column is mirrored (MY) so
+its pins face east, and the inner column is upright (R0) so its pins face
+west. Both therefore face a 20 um channel between the columns, which holds the
+bank address and write-data registers and the per-bank texel selection. Lane
+1 is the mirror image. Banks 0 and 1 (the upper blocks of a tile) form the
+upper row and banks 2 and 3 the lower row, outer column first, so a fill
+writes one row at a time.
+
+The groups stand 168 um tall with their top 45 um below the core top. That
+north band holds the AXI register slice under the north pins, the decoders
+and the fill assembly, and the two mesh SRAMs. These stand upright against the
+north edge, each above the inner column of its lane's banks, with their pins
+towards the centre (MY for lane 0, R0 for lane 1). A FinFET macro cannot be
+turned, so R90 and its kin never occur. Between the groups, the centre column
+takes the walker and tags near the north, each lane's filter pipeline beside
+its own banks and the sample file between them. The south band below the
+groups takes the blender and the output FIFO towards the pixel pins, and the
+ring, configuration and frame control towards the ring pins in the south-west.
+Placement finds these positions from the pins and macros, so the floorplan
+sets no fences.
+
+Macro positions snap to 0.432 um in x (sites and M5 tracks) and to 0.048 um
+in y, so every M4 pin lies on an M4 track. The floorplan stage stops on a
+macro outside the core, off the manufacturing grid, off its tracks, in a
+rotated orientation or overlapping another (``flow/macro_check.tcl``).
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+Rows are removed within 2.16 um of a macro sideways and 1.08 um above and
+below, which keeps cells off the macro edges and leaves the pin side free for
+access. Any row piece shorter than 14 um is removed too, since such a piece
+would get no tap. ``TAPCELL_ASAP7_75t_R`` goes at both ends of every row and
+every 40 um along it, staggered between rows, so no cell is more than 20 um
+from a tap in its own row, against the kit's 30 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pins
+     - place
+   * - ``m_axi_*``
+     - north edge, between the two mesh SRAMs
+   * - ``pix_*``
+     - east edge, below lane 1's banks
+   * - ``cfg_*``, ``ring_clk``, ``ring_rst_n``
+     - south edge, western third
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``
+     - south edge, 12 um either side of the centre
+   * - ``scan_in*``, ``scan_out*``
+     - south edge, east of the centre
+
+The west edge has no pins. Pins are on M4 on the east edge and on M5 on the
+north and south edges, at least two tracks apart.
+
+Scan flops
+~~~~~~~~~~
+
+After the pins, ``flow/scan_swap.tcl`` replaces each ``DFFHQNx*`` by the
+``SDFHx*`` of the same drive and Vt, under the same name, with SE on
+``scan_en``. Both cells have only the inverting output, so the function is
+unchanged while ``scan_en`` is low. SI stays open until the chains are
+stitched after placement. The reset-synchronizer flops have no scan twin and
+stay as they are.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, also over the SRAMs to their M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 21.6
+     - vertical straps joining M6 to the mesh
+   * - M8
+     - 1.6
+     - 21.6
+     - horizontal mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical mesh, block supply pins
+
+The pitch is that of one VDD and VSS pair. Signals route on M2 to M7, and the
+M7 straps take about 5% of its tracks. The default via arrays from M6 to M7
+and from M8 to M9 break the cut spacing of the kit's rules, so those connects
+get a cut pitch of 0.078 um and 0.114 um. The SRAMs have their VDD and VSS
+pins as horizontal M4 bars across the macro, so a macro grid drops vias from
+every M5 strap that crosses them. The stage stops when a supply pin has no
+net or when ``check_power_grid`` finds a piece of VDD or VSS cut off from the
+rest.
+
+Placement
+---------
+
+The place stage buffers every port, runs timing-driven global placement at
+the slow corner with the derates of the functional constraints, repairs slew,
+capacitance and fanout, and legalizes. The target density is 0.6 over the
+free area. ``scan_en`` is left free of its case analysis during placement, so
+that its tree is buffered and sized like any other net. ``scan_mode`` keeps
+its value and is only released while the port buffers go in.
+
+Constraints
+-----------
+
+``flow/ldc_func.sdc`` and ``flow/ldc_shift.sdc`` hold the two modes. Times are
+in ps and capacitances in fF, the units of the libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - func
+     - shift
+   * - ``core_clk``
+     - 833 ps, uncertainty 25 setup, 8 hold
+     - 10,000 ps, 250 setup, 8 hold
+   * - ``ring_clk``
+     - 10,000 ps, 250 setup, 8 hold
+     - 10,000 ps, 250 setup, 8 hold
+   * - ``scan_en``, ``scan_mode``
+     - 0
+     - 1
+   * - ``m_axi_*``
+     - 375 ps in and out, 10 fF
+     - 5,000 ps, 10 fF
+   * - ``pix_*``
+     - 330 ps, 5 fF
+     - 5,000 ps, 5 fF
+   * - ``cfg_*``
+     - 5,000 ps on ``ring_clk``, 5 fF
+     - 5,000 ps, 5 fF
+   * - resets, scan ports
+     - 330 ps, 5 fF
+     - 5,000 ps, 5 fF
+   * - crossings
+     - ``set_max_delay`` 833 ps each way
+     - ``set_max_delay`` 10,000 ps each way
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. Port delays count from the
+mean clock arrival at the registers (``at_mean_arrival`` from the sign-off
+tool's ``sdc.tcl``), so once the tree is built they follow its latency. Cells
+and nets carry a 5% derate early and late. The SRAMs have a typical view only
+and carry 10%.
+
+The only exceptions are the case analysis on the scan ports and the
+crossings between ``core_clk`` and ``ring_clk``. A crossing is bounded by
+``set_max_delay -ignore_clock_latency`` and has no hold check. Clock groups
+would drop the bound. The handshake in ``ldc_config`` samples crossing data at
+least two destination cycles after its request, so one core period is enough
+of a bound in functional mode. Each chain stays in one clock domain, so shift
+moves no data between the clocks.
+
+The flow reads the functional constraints at every stage and stops on any
+warning while reading them, such as a name that matches nothing, and on any
+unconstrained or unclocked item that ``check_setup`` finds. Open scan-in pins
+are the one exception, until the chains are stitched.
+
+Checks
+------
+
+``make ci-flow`` builds the design through placement, where the stages stop
+on the faults above, then runs ``signoff run --early`` on the placed database
+(into ``build/signoff/ldc.early``) and ``make check-floorplan``.
+
+``tests/check_floorplan.tcl`` holds the placed design and the flow's settings
+to the floorplan and scan targets: a square outline at the starting
+utilization, macros inside the core and upright or mirrored only, each bank
+group against its edge with its pins towards a channel of the planned width
+and the north band clear, the mesh SRAMs above their banks facing the centre,
+no row or cell inside a halo and no row too short for a tap, every pin on its
+edge and at most on M7, supply straps on M8 and M9 and no signal above M7, and
+every flop but the reset synchronizers' a scan flop whose SE, like that of
+every clock gate, comes from ``scan_en`` through buffers only. It ends with a
+line of passed and failed counts and exits non-zero on a failure.
+
+``tests/cases/floorplan/broken_floorplan.tcl`` breaks a placed design in five
+ways (a bank turned towards the core edge, a mesh SRAM rotated, an AXI pin on
+the west edge, a flop inside a bank's halo and a scan flop cut off from
+``scan_en``). ``make check-floorplan`` runs the check on it too and passes only
+when each announced fault is reported.
+
+Results
+-------
+
+The figures below come from the RTL as it stood at the first full synthesis.
+The SRAMs have a typical view only, so every slack that runs through them is
+an estimate.
