@@ -3,7 +3,7 @@
 // decoders expand them into the banked tile cache, two lanes filter samples
 // from it into the sample file, and the blender composites each pixel.
 module ldc #(
-  parameter int SAMPLE_DEPTH = 32,
+  parameter int SAMPLE_DEPTH = 28,
   parameter int SCAN_CHAINS = 32
 ) (
   input  logic                   core_clk,
