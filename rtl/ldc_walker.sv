@@ -79,7 +79,7 @@ module ldc_walker (
       height_last_q <= act_height - 12'd1;
       enable_q <= act_layer_enable;
       for (int l = 0; l < 4; l++) begin
-        base_q[l] <= act_tex_base[l][39:5];
+        base_q[l] <= 35'(act_tex_base[l] >> 5);
         tex_width_q[l] <= act_tex_width[l];
         tex_height_q[l] <= act_tex_height[l];
         tex_width_last_q[l] <= act_tex_width[l] - 12'd1;
@@ -557,7 +557,7 @@ module ldc_walker (
   always_ff @(posedge clk) begin
     if (request_advance) begin
       pipe_layer_q <= {pipe_layer_q[4:0], grant};
-      pipe_slot_q <= {pipe_slot_q[4:0], {request_y[grant][0], request_x[grant][4:0]}};
+      pipe_slot_q <= {pipe_slot_q[4:0], {1'(request_y[grant]), 5'(request_x[grant])}};
 
       s1_x_q <= request_x[grant];
       s1_y_q <= request_y[grant];
