@@ -209,14 +209,14 @@ Runs
        half and is held while the pixel port shows three more frames. A
        CTRL write of 0 sent during the reset must be dropped. The longest
        pause at the pixel port in that time must not exceed the longest one
-       before the reset by more than a quarter and 100 cycles. A read sent
-       in the first ring cycle after the release must be answered whole or
-       dropped whole. CTRL and TAKEN then read zero. Layer 1 alone is
+       before the reset by more than a quarter and 100 cycles. The release
+       is then checked three times, with two short ring resets in between
+       (see below). CTRL and TAKEN then read zero. Layer 1 alone is
        written and committed with a new texture, and the frames from the one
        that took it show it over the old sets of the other layers.
      - R3, D6
      - ``frames_in_ring_reset``, ``pixel_gap_before_ring_reset``,
-       ``pixel_gap_in_ring_reset``, ``first_cycle_read_answered``
+       ``pixel_gap_in_ring_reset``
    * - ``errors``
      - 64 by 32 pixels at one texel per pixel. Layer 1 holds directed tiles:
        every width 0 to 15 in whole tiles, mixed widths, and raw tiles.
@@ -268,7 +268,10 @@ Runs
        layers hit small textures at 0.75 texels per pixel (one of them only
        on the left half) while the other lane's layers turn by about 20
        degrees at 1.25 texels per pixel over large textures, one of them
-       narrow, and wait for fills. The second frame swaps the lanes.
+       narrow, and wait for fills. The second frame swaps the lanes. Two
+       more frames of 268 by 8 pixels, with the display ready in 20% of
+       cycles, hold the walker at the edge of its lead on wide layers (see
+       below).
      - R10
      -
    * - ``stalls``
@@ -283,6 +286,64 @@ Runs
 
 Every run also prints ``cycles``, ``bursts``, ``beats`` and
 ``outstanding_peak``.
+
+Ring reset release
+~~~~~~~~~~~~~~~~~~
+
+The interface specification has the node take bytes from the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises, and drop a packet that
+starts earlier whole. ``reset_ring`` raises ``ring_rst_n`` 1 ns after a
+rising edge of ``ring_clk``, well clear of the next one, counts edges from
+there and requires the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - first byte sampled at
+     - outcome required
+   * - edge 1 (a read of CTRL)
+     - no six-byte packet leaves the node
+   * - edge 2 (a write of TEX_SIZE of layer 3)
+     - no six-byte packet leaves the node, and the register still reads
+       zero afterwards
+   * - edge 3 (a read of CTRL)
+     - exactly one reply, header ``0xC0``, data zero
+
+Every one of these packets is followed by an idle cycle. Because the node
+starts framing at edge 3, the rest of a packet that started earlier forms a
+packet of its own there, and the idle cycle keeps it short, so it is
+discarded.
+Between the three releases ``ring_rst_n`` is pulsed low for three ring
+cycles, and ``cfg_out_valid`` must stay low during each pulse.
+
+Walker at the edge of its lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot of a wide layer is reused along a line, and the walker may reuse it
+only once the lane has passed the last pixel that reads its tile. A wrong
+last use only shows at the ports when the walker is actually waiting for
+the lane, so the last two frames of ``skew`` are built around that wait.
+The display is ready in 20% of cycles, so the lanes lag and the walker runs
+ahead until a slot stops it.
+
+Two layers of one lane are *paced*: they cross exactly 33 tile columns from
+left to right at 1.25 texels per pixel, and each line starts in the column
+whose slot holds the tile that ended their previous line 63 pixels earlier.
+At every line start the walker has to wait until their lane has finished
+with that tile. The two layers of the other lane *trail*: they cross 33
+columns from right to left at one texel per pixel, with v rising by half a
+tile along the line. Their first reused slot comes on line 4, five pixels
+in, right behind the wait for the paced layers, while the lane still reads
+the old tile for about 60 more pixels. A slot taken too early there shows as
+wrong pixels at the end of line 3. The second frame swaps the lanes, so each
+layer is paced once and trails once.
+
+The textures are 4,032 texels tall and up to 3,752 wide, and the tiles lie
+near the far corner (tile x 419 to 468, tile y 492 to 496), while the first
+two frames of the run read tiles near the origin. The generator checks
+that every bit of tile x and tile y is both set and clear among the tiles
+that each layer reads over the run.
 
 Review findings
 ---------------
@@ -344,13 +405,14 @@ page) meet the block in these runs:
    * - tile requests held while a layer comes back to a recent tile
      - ``stalls`` (``arready`` low in 30% of cycles)
    * - a wide layer at its lead limit with slow lanes
-     - ``workload``, ``skew``
+     - ``workload``, ``skew`` (paced and trailing layers)
 
 Results
 -------
 
-The table gives the runs of the RTL as it stood when this page was written,
-with the wall time of each run in Verilator 5.046 (one thread, ``-O2``).
+The table gives the runs of the RTL as it stood when this page was written
+(``SAMPLE_DEPTH`` 28), with the wall time of each run in Verilator 5.046
+(one thread, ``-O2``) on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -362,65 +424,74 @@ with the wall time of each run in Verilator 5.046 (one thread, ``-O2``).
      - figures
    * - ``hits``
      - pass
-     - 0.3
-     - hit_cycles_per_kpixel 2000 over 2,014 pixels (target at most 2,000)
+     - 0.2
+     - hit_cycles_per_kpixel 2000 over 1,119 pixels (target at most 2,000)
    * - ``workload``
      - pass
-     - 2.0
-     - underflow_cycles 447 (target 0, not met)
+     - 1.3
+     - underflow_cycles 0 (target 0)
    * - ``workload_offset``
      - pass
-     - 2.1
-     - offset_underflow_cycles 1389
+     - 1.4
+     - offset_underflow_cycles 953
    * - ``standby``
-     - fail
+     - pass
      - 0.1
-     - ``m_axi_rready`` is still high once the block has drained
+     -
    * - ``reset_core``
      - pass
-     - 1.2
-     -
+     - 0.7
+     - reset_outstanding_reads 17, first_read_after_reset_cycles 141
    * - ``reset_ring``
      - pass
-     - 0.6
-     -
+     - 0.8
+     - pixel gap 411 cycles in the reset, 444 before
    * - ``errors``
      - pass
      - 0.1
      - error_beats_sent 8, split_bursts 9
    * - ``edges``
      - pass
-     - 0.4
+     - 0.5
      -
    * - ``frames``
      - pass
-     - 0.7
+     - 0.4
      - each step taken by the next frame
    * - ``ring``
      - pass
-     - 0.1
+     - 0.0
      - ring_delay_cycles 2
    * - ``skew``
      - pass
-     - 1.3
-     -
+     - 1.2
+     - four frames, 82 us simulated
    * - ``stalls``
      - pass
-     - 0.6
-     - 21 frames, copy_open_reads 6
+     - 0.5
+     - 54 frames, copy_open_reads 23
    * - all twelve
      -
-     - 9.5
+     - 7.2
      -
 
-With every register of the RTL started at random (Verilator
-``--x-initial unique``, seeds 1 to 3) and at all ones, seven of the runs were
-repeated. Seed 2 fails every run that starts frames: a tile read at an address
-that no case configures follows the first CTRL write, before the first frame
-start. The other starts pass. Line coverage of the RTL over all twelve runs,
-measured with Verilator's line and toggle coverage, is 94% or more in every
-unit apart from the clock-gate and reset-synchronizer wrappers, whose scan
-inputs never move. The sign-off's own coverage, mutant and gate-level checks were not run
+The sign-off's mutant check (``--only mutants``) passed on this bench with
+no survivor: 50 mutants caught and one judged equivalent. ``skew`` catches
+a stuck bit of tile y in the tile requests of layer 3, a wrong last-use
+read in layer 2 and a wrong last-use write in layer 0, all in its last two
+frames, and ``reset_ring`` catches a ring reset synchronizer that releases
+one edge early.
+
+With every register of the RTL started at all ones (Verilator
+``--x-initial unique``) all twelve runs pass. Started at random (seeds 1 to
+3), every run that starts frames fails on a tile read at an address that
+no case configures, right after the first CTRL write and before the first
+frame start: the walker's row prefetch fires on frame state that is loaded
+only at a frame start. Only ``ring`` passes from a random start. Line
+coverage of the RTL over all twelve runs, measured with Verilator's line
+and toggle coverage, is 94% or more in every unit apart from the
+clock-gate and reset-synchronizer wrappers (88% and 93%), whose scan inputs
+never move. The sign-off's coverage and gate-level checks were not run
 here.
 
 Limits of the bench
@@ -429,10 +500,12 @@ Limits of the bench
 * The bench sees only the ports, so lane skew, slot reuse and the sample-file
   lead are exercised but not measured. The unit tests of the walker cover the
   slot rules directly.
-* A packet sent in the first ring cycle after ``ring_rst_n`` rises may be
-  dropped by the node while its reset synchronizer releases. The
-  specification does not say, so the bench accepts a whole reply or nothing,
-  and fails on anything else.
+* The ring release is checked with ``ring_rst_n`` rising clear of a ring
+  clock edge. A release within the synchronizer's setup and hold window may
+  move the first edge that counts by one, and is not simulated.
+* The edge-of-lead frames test a slot's last use only in the few slots
+  where the lines start. Other slots are reused along the lines too, but by
+  then the lane is well past the old tile.
 * The hit rate is measured on one layout. It depends on the frame being
   long enough after the last tile arrives (at least 400 pixels, or the run
   fails).

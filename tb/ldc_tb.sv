@@ -20,6 +20,8 @@ module ldc_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_ACTIVE_SIZE = 8'h04;
   localparam logic [7:0] REG_TAKEN_GLOBAL = 8'h08;
+  // TEX_SIZE of layer 3, never committed in reset_ring
+  localparam logic [7:0] RELEASE_PROBE = 8'h43;
 
   // Display timing in core cycles
   localparam int LINE_CYCLES = 4500;
@@ -1147,6 +1149,27 @@ module ldc_tb;
     read_expect(REG_STATUS, 32'h0000_ffff, 32'd2, "status after core reset");
   endtask
 
+  // Raises ring_rst_n 1 ns after a ring edge and sends a packet whose first
+  // byte the node samples at the given edge after the release.
+  task automatic release_with_packet(input int edge_number, input logic [7:0] header,
+                                     input logic [7:0] addr, input logic [31:0] data);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+    ring_idle(edge_number - 1);
+    ring_packet(header, addr, data);
+    ring_idle(1);
+    ring_drain();
+    ring_cycles(20);
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    ring_cycles(3);
+  endtask
+
   task automatic run_reset_ring();
     int frames_at_reset;
     longint gap_before;
@@ -1187,19 +1210,27 @@ module ldc_tb;
                      gap_before));
     end
 
-    // A read in the first cycle after release is answered whole or dropped whole.
-    @(posedge ring_clk);
-    #1.0;
-    ring_rst_n = 1'b1;
-    ring_packet(8'h40, REG_CTRL, 32'h0);
-    ring_drain();
-    ring_cycles(20);
-    if (raw_packets.size() > 1 || (raw_packets.size() == 1 && raw_packets[0] != {32'h0, REG_CTRL, 8'hc0})) begin
-      fail($sformatf("%0d ring packets after the first-cycle read", raw_packets.size()));
+    // The node takes bytes from the third ring edge after the release. Packets
+    // that start at the first and second edges are dropped whole, the write
+    // among them included, and one that starts at the third is answered.
+    release_with_packet(1, 8'h40, REG_CTRL, 32'h0);
+    if (raw_packets.size() != 0) begin
+      fail("a read started at the first ring edge after release was answered");
     end
-    figure("first_cycle_read_answered", raw_packets.size());
+    ring_reset_pulse();
+    release_with_packet(2, 8'h00, RELEASE_PROBE, 32'h0456_0123);
+    if (raw_packets.size() != 0) begin
+      fail("a write started at the second ring edge after release was answered");
+    end
+    ring_reset_pulse();
+    release_with_packet(3, 8'h40, REG_CTRL, 32'h0);
+    if (raw_packets.size() != 1 || raw_packets[0] != {32'h0, REG_CTRL, 8'hc0}) begin
+      fail($sformatf("%0d ring packets for a read started at the third ring edge after release",
+                     raw_packets.size()));
+    end
     ring_forget();
     ring_raw = 1'b0;
+    read_expect(RELEASE_PROBE, 32'hffff_ffff, 32'h0, "register after a write at the second edge");
 
     // only the set committed after the reset is taken
     apply_step(1, 1);
@@ -1372,22 +1403,23 @@ module ldc_tb;
     read_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "status after forwarded packets");
   endtask
 
-  task automatic run_two_frames();
+  task automatic run_skew();
     fabric_latency = 300;
     r_stall_percent = 40;
-    apply_step(0);
-    add_epoch(1, 0);
-    enable_frames(1'b1);
-    wait_frames(1);
-    enable_frames(1'b0);
-    wait_idle();
-    apply_step(1);
-    add_epoch(frame_first.size() + 1, 1);
-    enable_frames(1'b1);
-    wait_frames(frame_first.size() + 1);
-    enable_frames(1'b0);
-    wait_idle();
-    check_frames(2);
+    for (int step = 0; step < image_count; step++) begin
+      // The walker only reaches the edge of its lead when the lanes are held back.
+      if (step >= 2) begin
+        display_mode = DISPLAY_RANDOM;
+        display_percent = 20;
+      end
+      apply_step(step);
+      add_epoch(frame_first.size() + 1, step);
+      enable_frames(1'b1);
+      wait_frames(frame_first.size() + 1);
+      enable_frames(1'b0);
+      wait_idle();
+    end
+    check_frames(image_count);
   endtask
 
   // With one-pixel frames running back to back, copies are frequent enough
@@ -1470,7 +1502,7 @@ module ldc_tb;
       "edges": run_single_frame();
       "frames": run_frames();
       "ring": run_ring();
-      "skew": run_two_frames();
+      "skew": run_skew();
       "stalls": run_stalls();
       default: fail({"unknown test ", test_name});
     endcase

@@ -30,6 +30,10 @@ REPEAT = 3
 ONE = 512
 SHEAR = 8
 
+MAX_TEXTURE = 4032
+LEAD_WIDTH = 268
+LEAD_HEIGHT = 8
+
 SLVERR = 2
 DECERR = 3
 
@@ -50,6 +54,7 @@ class Case:
         self.beats = {}
         self.ring = []
         self.images = []
+        self.frames = []
         self.step = 0
 
     # memory
@@ -115,6 +120,7 @@ class Case:
     def render(self):
         # The model's frame start takes the fresh sets as the block does.
         frame = self.config.frame_start()
+        self.frames.append(frame)
         pixels = model.render_frame(self.memory, frame.global_set, list(frame.layer_sets))
         image = (frame.global_set.width, frame.global_set.height, pixels)
         # The bench tells images apart only by their pixels.
@@ -537,6 +543,57 @@ def skew_layers(case, slow_lane, width, height):
     case.commit(0x1F)
 
 
+def lead_layers(case, trailing, paced):
+    # Paced layers cross 33 tile columns left to right at 1.25 texels per pixel,
+    # so each line starts in the slot of the tile that ended their previous
+    # line and the walker waits there for the lane. Trailing layers cross 33
+    # columns right to left at one texel per pixel with v rising half a tile
+    # along the line. Their line start meets the tile that ended the line
+    # before on line 4, five pixels in, right behind the wait of the paced
+    # layers, and the lane still needs the old tile for about 60 pixels.
+    # Each layer is (layer, slot column, shift in 32 tile columns, tile row pair).
+    width, height = LEAD_WIDTH, LEAD_HEIGHT
+    case.size(width, height)
+    frame = len(case.images)
+    for layer, column, shift, row_pair in trailing:
+        # u starts 4.875 texels beyond the texture's right edge, so pixel 5 is
+        # the first covered one.
+        last = column + 32 * (shift + 1)
+        mesh_base = 0x19_0000_0000 + 0x1000 * layer + 0x10_0000 * frame
+        case.mesh(mesh_base, width, height, 128 * (last + 1) + 78, 48 + 256 * row_pair, -ONE, 8, 0,
+                  640)
+        case.layer(layer, True, 0x1A_0000_0000 + 0x1000_0000 * layer + 0x100_0000 * frame,
+                   8 * (last + 1), MAX_TEXTURE, mesh_base)
+    for layer, column, shift, row_pair in paced:
+        # u starts at the right end of the first column and v in the odd row
+        first = column + 32 * shift
+        mesh_base = 0x19_0000_0000 + 0x1000 * layer + 0x10_0000 * frame
+        case.mesh(mesh_base, width, height, 128 * first + 126, 144 + 256 * row_pair, 640, 0, 0, 640)
+        case.layer(layer, True, 0x1A_0000_0000 + 0x1000_0000 * layer + 0x100_0000 * frame,
+                   8 * (first + 33), MAX_TEXTURE, mesh_base)
+    case.commit(0x1F)
+
+
+def check_tile_bits(case):
+    # Every bit of tile x and tile y is both set and clear in the tiles that
+    # each layer reads over the run.
+    seen = [[set(), set()] for _ in range(4)]
+    for frame in case.frames:
+        width, height = frame.global_set.width, frame.global_set.height
+        for layer, layer_set in enumerate(frame.layer_sets):
+            if not layer_set.enable:
+                continue
+            points = model.read_mesh(case.memory, layer_set, width, height)
+            for tx, ty in needed_tiles(points, layer_set, width, height):
+                for axis, value in enumerate((tx, ty)):
+                    seen[layer][axis].update((bit, value >> bit & 1) for bit in range(9))
+    for layer in range(4):
+        for axis in range(2):
+            if len(seen[layer][axis]) != 18:
+                raise SystemExit("%s: layer %d misses a value of a tile %s bit" % (
+                    case.name, layer, "xy"[axis]))
+
+
 def run_skew():
     case = Case("skew")
     width, height = 256, 32
@@ -546,6 +603,16 @@ def run_skew():
     case.next_step()
     skew_layers(case, 0, width, height)
     case.render()
+
+    # the walker at the edge of its lead, with tiles near the far corner of
+    # 4032-texel textures; the second frame swaps the lanes
+    case.next_step()
+    lead_layers(case, [(0, 3, 13, 247), (1, 12, 13, 246)], [(2, 9, 13, 247), (3, 20, 13, 247)])
+    case.render()
+    case.next_step()
+    lead_layers(case, [(2, 3, 13, 247), (3, 12, 13, 246)], [(0, 9, 13, 247), (1, 20, 13, 247)])
+    case.render()
+    check_tile_bits(case)
     return case
 
 

@@ -20,7 +20,11 @@ proc first_instance {master_pattern} {
 # Lane 0's upper outer bank turned so that its pins face the core edge
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [[$inst getBBox] xMin] == [[$block getCoreArea] xMin]} {
+    set origin [$inst getLocation]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setLocation {*}$origin
+    $inst setPlacementStatus FIRM
     break
   }
 }
@@ -28,8 +32,10 @@ foreach inst [$block getInsts] {
 # A mesh SRAM rotated
 set mesh [first_instance fakeram_256x64]
 set origin [$mesh getLocation]
+$mesh setPlacementStatus PLACED
 $mesh setOrient R90
 $mesh setLocation {*}$origin
+$mesh setPlacementStatus FIRM
 
 # An AXI pin moved to the west edge
 place_pin -pin_name m_axi_arvalid -layer M4 -location {0 100} -pin_size {0.024 0.024} -force_to_die_boundary
