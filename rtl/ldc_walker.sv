@@ -73,6 +73,17 @@ module ldc_walker (
   logic [3:0][8:0]  rows_q;
   logic [3:0]       narrow_q;
 
+  // No prefetch before the first frame start loads the layers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      narrow_q <= '0;
+    end else if (frame_start) begin
+      for (int l = 0; l < 4; l++) begin
+        narrow_q[l] <= act_layer_enable[l] & (act_tex_width[l] <= 12'd256);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (frame_start) begin
       width_last_q <= act_width - 12'd1;
@@ -87,7 +98,6 @@ module ldc_walker (
         columns_q[l] <= 9'((act_tex_width[l] + 12'd7) >> 3);
         columns_last_q[l] <= 5'(((act_tex_width[l] + 12'd7) >> 3) - 12'd1);
         rows_q[l] <= 9'((act_tex_height[l] + 12'd7) >> 3);
-        narrow_q[l] <= act_layer_enable[l] & (act_tex_width[l] <= 12'd256);
       end
     end
   end
