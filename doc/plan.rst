@@ -144,8 +144,11 @@ Sample file
 The sample file holds ``SAMPLE_DEPTH / 4`` pixels of four samples each. An
 entry is claimed only when its sample is written, so one lane can run that
 many pixels ahead of the other beyond its own pipeline. ``SAMPLE_DEPTH`` is
-32 in the plan, which gives 8 pixels, and 24 to 48 are accepted. Its value
-is chosen at the first synthesis.
+32 in the plan, and 24 to 48 are accepted. Since the first synthesis came
+out far above the 48,000-cell estimate, the smallest depth that keeps the
+throughput target was taken: 28, or 7 pixels. At 24 the hits run measured
+2,003 cycles per 1,000 pixels against the target of 2,000; at 28 and 32 it
+measures 2,000.
 
 Throughput
 ~~~~~~~~~~
@@ -242,7 +245,14 @@ ASAP7 is a FinFET process, so no macro is rotated by 90 degrees.
 The outline is square and sized for 52% starting utilization, that is,
 synthesized standard-cell area plus macro area over core area, as
 ``initialize_floorplan`` takes it. The ten macros cover 23,748 um2. The
-core size is fixed at RTL freeze from the measured cell area.
+first full synthesis (commit 4dead31, ``make synth``) gave 116,617 cells
+and 18,424 um2 of standard cells, so the design area is 42,173 um2 and a
+core of 287.28 um square (a whole number of 2.16 um row pairs) gives 51.5%.
+The plan had estimated 48,000 cells and 7,000 um2. The difference is mostly
+flip-flops (34,434 in all): the slot tags hold 9,472, each decoder's tile
+buffer about 2,500, the descriptor sets four copies of 388 bits, and the
+pixel FIFO 2,100. The core size is fixed at RTL freeze from the measured
+cell area.
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which joins
 the M1 rails through straps on the lower layers and reaches the SRAM supply
