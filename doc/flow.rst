@@ -26,10 +26,14 @@ reads the checkpoint of the stage before it and writes its own under
      - ``flow/pdn.tcl``
      - ``3_pdn.odb``
      - power grid from M1 to M9, supply checks
+   * - global
+     - ``flow/global_place.tcl``
+     - ``4_1_global.odb``
+     - port buffers, timing-driven global placement
    * - place
      - ``flow/place.tcl``
      - ``4_place.odb``
-     - port buffers, timing-driven global placement, repair, legalization
+     - electrical repair, legalization
    * - reports
      - ``flow/report.tcl``
      - ``reports/``
@@ -50,9 +54,10 @@ compared at the same value.
 
 A stage reruns when the content of one of its inputs or one of its settings
 changes, not when a date does. Before each stage, make writes a key file
-holding the stage's settings, the tool version and a SHA-256 hash of each
-input (scripts, sources, libraries and the previous checkpoint), and it
-replaces the key only when that text changes. The stage's checkpoint depends
+holding the values of the stage's settings, the tool version and a SHA-256
+hash of each input (scripts, sources, libraries and the previous checkpoint),
+and it replaces the key only when that text changes. A new placement density
+therefore reruns placement and leaves synthesis alone. The stage's checkpoint depends
 on the key alone. Touching a file, or a previous stage that reruns and
 writes the same netlist, therefore leaves the later stages alone. Every tool
 writes its log to ``build/ldc/logs``, and a failing stage prints the end of
@@ -99,14 +104,18 @@ counts it. The side is rounded up to a multiple of 2.16 um, which is 8 rows,
 together at the core origin. The die adds a margin of 2.16 um on each side for
 the pins.
 
-For the first synthesis of the full RTL (see Results), the numbers are:
+For the synthesis of the full RTL (see Results), the numbers are:
 
 .. code-block:: text
 
    macros        8 x 33.25 x 84 + 2 x 16.72 x 42   = 23,748 um2
-   cells (LEF)                                     = 18,844 um2
-   side          sqrt(42,592 / 0.52) = 286.2 um    -> 287.28 um
+   cells (LEF)                                     = 18,782 um2
+   side          sqrt(42,530 / 0.52) = 286.0 um    -> 287.28 um
    die           287.28 + 2 x 2.16                 = 291.60 um
+
+The plan expected about 7,000 um2 of cells and a core near 245 um. The RTL
+has about 34,000 flops (a quarter of the cell area), so the core came out
+42 um wider.
 
 ``CORE_SIDE`` in ``flow/config.mk`` fixes the side at RTL freeze. Until then
 it is empty and the side follows each synthesis.
@@ -190,6 +199,14 @@ unchanged while ``scan_en`` is low. SI stays open until the chains are
 stitched after placement. The reset-synchronizer flops have no scan twin and
 stay as they are.
 
+``scan_en`` then reaches about 35,000 SE pins. A net of that size makes every
+timing update of the placer and the repair slow, so the script splits it at
+once. The pins of each unit, in name order, go in groups of 32 under a leaf
+buffer (``BUFx4_ASAP7_75t_R``), and the leaf buffers in groups of 32 under a
+trunk buffer on ``scan_en``. Registers of one unit sit together after
+placement, so each leaf buffer lands beside its group, and repair resizes
+the tree like any other.
+
 Power grid
 ----------
 
@@ -238,12 +255,21 @@ rest.
 Placement
 ---------
 
-The place stage buffers every port, runs timing-driven global placement at
-the slow corner with the derates of the functional constraints, repairs slew,
-capacitance and fanout, and legalizes. The target density is 0.6 over the
-free area. ``scan_en`` is left free of its case analysis during placement, so
-that its tree is buffered and sized like any other net. ``scan_mode`` keeps
-its value and is only released while the port buffers go in.
+Global placement buffers every port and then places timing-driven at the slow
+corner, with the derates of the functional constraints, to a target density
+of 0.6 over the free area. Each timing pass of the placer runs a full
+virtual repair of the design, which took over 40 minutes at 117,000 cells
+when the cells were still bunched at 63% overflow, and about 3 minutes at
+29%. There is one pass, at 29% overflow, late enough that the weights it sets
+hold for the rest of the spreading. The place stage then repairs slew,
+capacitance and fanout, repairs setup at the slow corner (sizing, buffering
+and a Vt swap), and legalizes.
+
+``scan_en`` is free of its case analysis in both stages, so that its tree is
+sized like any other net, and its paths are set false there, because it
+changes only between modes and shift runs at 100 MHz. Sign-off holds it by
+case analysis in each mode instead. ``scan_mode`` keeps its value and is only
+released while the port buffers go in.
 
 Constraints
 -----------
@@ -276,9 +302,12 @@ in ps and capacitances in fF, the units of the libraries.
    * - ``cfg_*``
      - 5,000 ps on ``ring_clk``, 5 fF
      - 5,000 ps, 5 fF
-   * - resets, scan ports
+   * - scan ports
      - 330 ps, 5 fF
      - 5,000 ps, 5 fF
+   * - resets
+     - from the pin, ``set_max_delay`` 833 ps (``core_rst_n``), 10,000 ps (``ring_rst_n``)
+     - from the pin, ``set_max_delay`` 10,000 ps
    * - crossings
      - ``set_max_delay`` 833 ps each way
      - ``set_max_delay`` 10,000 ps each way
@@ -289,13 +318,24 @@ tool's ``sdc.tcl``), so once the tree is built they follow its latency. Cells
 and nets carry a 5% derate early and late. The SRAMs have a typical view only
 and carry 10%.
 
-The only exceptions are the case analysis on the scan ports and the
-crossings between ``core_clk`` and ``ring_clk``. A crossing is bounded by
-``set_max_delay -ignore_clock_latency`` and has no hold check. Clock groups
-would drop the bound. The handshake in ``ldc_config`` samples crossing data at
-least two destination cycles after its request, so one core period is enough
-of a bound in functional mode. Each chain stays in one clock domain, so shift
-moves no data between the clocks.
+The only exceptions are the case analysis on the scan ports, the two resets
+and the crossings between ``core_clk`` and ``ring_clk``. A crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+Clock groups would drop the bound. The handshake in ``ldc_config`` samples
+crossing data at least two destination cycles after its request, so one core
+period is enough of a bound in functional mode. Each chain stays in one clock
+domain, so shift moves no data between the clocks.
+
+The resets are asserted asynchronously. ``core_rst_n`` goes to the reset
+synchronizer and, through one AND gate each, holds ``m_axi_arvalid``,
+``m_axi_rready`` and ``pix_valid`` low. Timed as a synchronous input with the
+330 ps budget, its path to ``m_axi_rready`` had 103 ps for a wire from the
+south edge to the north edge, and missed by 224 ps after placement. Each
+reset is therefore an asynchronous input, counted from its pin and bounded by
+``set_max_delay`` to one period of its domain (833 ps for ``core_rst_n``,
+10 ns for ``ring_rst_n``, one shift period in shift), with no hold check. The
+port handshakes then go low within a core cycle of the reset at the pin, and
+the synchronizers release each reset on a clock edge as before.
 
 The flow reads the functional constraints at every stage and stops on any
 warning while reading them, such as a name that matches nothing, and on any
@@ -305,30 +345,164 @@ are the one exception, until the chains are stitched.
 Checks
 ------
 
-``make ci-flow`` builds the design through placement, where the stages stop
-on the faults above, then runs ``signoff run --early`` on the placed database
-(into ``build/signoff/ldc.early``) and ``make check-floorplan``.
+``make ci-flow`` is the flow that CI runs on every landing. It builds the
+design in ``build/ci/ldc`` with plain global placement and legalization, and
+without the timing-driven passes and the electrical repair, which take most
+of the place stage's time and change nothing that CI checks. Each stage stops
+on its own faults: constraints that name nothing or leave an endpoint
+unconstrained, an illegal macro, and a supply pin or grid piece that is not
+connected. It then runs ``signoff run --early`` on the placed database (into
+``build/signoff/ldc.ci-early``) and ``make check-floorplan``. ``make early``
+runs the same early sign-off on the full placement.
 
 ``tests/check_floorplan.tcl`` holds the placed design and the flow's settings
-to the floorplan and scan targets: a square outline at the starting
-utilization, macros inside the core and upright or mirrored only, each bank
-group against its edge with its pins towards a channel of the planned width
-and the north band clear, the mesh SRAMs above their banks facing the centre,
-no row or cell inside a halo and no row too short for a tap, every pin on its
-edge and at most on M7, supply straps on M8 and M9 and no signal above M7, and
-every flop but the reset synchronizers' a scan flop whose SE, like that of
-every clock gate, comes from ``scan_en`` through buffers only. It ends with a
-line of passed and failed counts and exits non-zero on a failure.
+to the floorplan and scan targets:
 
-``tests/cases/floorplan/broken_floorplan.tcl`` breaks a placed design in five
-ways (a bank turned towards the core edge, a mesh SRAM rotated, an AXI pin on
-the west edge, a flop inside a bank's halo and a scan flop cut off from
-``scan_en``). ``make check-floorplan`` runs the check on it too and passes only
-when each announced fault is reported.
+* a square outline at the starting utilization,
+* macros inside the core, fixed, upright or mirrored only, not overlapping,
+* each bank group against its edge in two columns, pins towards a channel of
+  the planned width, and the north band clear,
+* the mesh SRAMs above their lanes' banks with their pins towards the centre,
+* no row or cell inside a macro halo and no row too short for a tap,
+* every pin on its edge and at most on M7,
+* supply straps on M8 and M9 and no signal wire above M7,
+* every flop but the reset synchronizers' a scan flop, whose SE, like that of
+  every clock gate, comes from ``scan_en`` through buffers only.
+
+It ends with a line of passed and failed counts and exits non-zero on a
+failure. ``tests/cases/floorplan/broken_floorplan.tcl`` breaks a placed design
+in five ways (a bank turned towards the core edge, a mesh SRAM rotated, an AXI
+pin on the west edge, a flop inside a bank's halo and a scan flop cut off from
+``scan_en``). ``make check-floorplan`` runs the check on it as well, and that
+run passes only when each announced fault is reported.
 
 Results
 -------
 
-The figures below come from the RTL as it stood at the first full synthesis.
-The SRAMs have a typical view only, so every slack that runs through them is
-an estimate.
+The figures below come from the full RTL as it stood when these scripts were
+written (``SAMPLE_DEPTH`` 28), at ``NUM_CORES`` 4. Clocks are ideal until the
+tree is built, so no hold figure is given yet. The SRAMs have a typical view
+only, so every slack that runs through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - cells at synthesis
+     - 116,607 and 10 macros
+   * - flops
+     - 34,434, of which 30,536 behind 804 leaf clock gates, and 4 in the
+       reset synchronizers
+   * - cell area at synthesis
+     - 18,424 um2 (Liberty), 18,782 um2 (LEF)
+   * - core, die
+     - 287.28 um, 291.60 um square
+   * - utilization
+     - 51.5% at synthesis, 56.0% after placement with taps
+   * - cells after placement
+     - 125,337, 22,225 um2 (scan flops, port buffers, the ``scan_en``
+       tree and repair)
+   * - Vt mix after placement
+     - LVT 97.4%, RVT 2.6%, SLVT 6 cells
+   * - setup at SS after placement
+     - WNS +6.0 ps, TNS 0
+   * - early sign-off run
+     - SIGNOFF PARTIAL, lock, placement (taps), exceptions, constrained and
+       sdc pass in both modes
+   * - floorplan check
+     - 8 passed, 0 failed, and the broken case 5 of 5 faults caught
+
+The endpoints within 50 ps of the slow-corner period after placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - start -> end
+     - endpoints
+     - worst slack (ps)
+   * - ``u_mesh`` -> frame control (``frame_number``)
+     - 4
+     - 6.0
+   * - ``u_mesh`` -> ``u_mesh``
+     - 4
+     - 6.8
+   * - ``u_mesh`` -> ``g_lane[0].u_lane``
+     - 5
+     - 26.7
+   * - ``u_mesh`` -> ``g_lane[1].u_lane``
+     - 1
+     - 33.0
+   * - ``pix_ready`` -> ``u_pixel_out``
+     - 3
+     - 33.8
+
+The worst path runs from the mesh unit's burst counters through its idle
+flag into ``frame_end_ok`` and the frame counter's 16-bit increment in one
+cycle, 16 gates deep. Registering ``frame_end_ok`` in frame control would
+give it a cycle to spare.
+
+Before the resets were made asynchronous inputs, three paths from
+``core_rst_n`` to the port handshakes failed, and the mesh paths above were
+the worst of the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - resets at 330 ps, no setup repair
+     - -223.9
+     - -1,095.9
+     - 12
+   * - resets asynchronous, no setup repair
+     - -73.3
+     - about -400
+     - 9
+   * - resets asynchronous, setup repair
+     - +6.0
+     - 0
+     - 0
+
+Run times, on this machine at ``NUM_CORES`` 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - minutes
+     - of which
+   * - synth
+     - 3.1
+     - ABC mapping about 2
+   * - floorplan
+     - 1.0
+     -
+   * - pdn
+     - 4.5
+     - ``check_power_grid`` about 4
+   * - global
+     - 9.6
+     - one timing pass
+   * - place
+     - 3.4
+     - repair, legalization
+   * - reports
+     - 1.0
+     -
+   * - early sign-off run
+     - 5
+     -
+   * - ``make ci-flow``
+     - about 20
+     - plain global placement, no repair
+
+Not run yet: the clock tree, hold at the fast corner, routing, the shift
+mode's slack, IR drop and every check of the full sign-off run. The scan
+chains are not stitched.

@@ -1,0 +1,201 @@
+# palmela-ldc
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DEFAULT_GOAL = place
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/config.mk
+
+DESIGN_TOP := $(shell jq -r .top design.json)
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+SYNTH_FILES = $(patsubst rtl/ldc_clock_gate.sv,flow/ldc_clock_gate_cell.v,$(RTL_FILES))
+FUNC_SDC = flow/ldc_func.sdc
+
+BUILD ?= build/$(DESIGN_TOP)
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+PLACED ?= $(BUILD)/4_place.odb
+EARLY_OUT ?= build/signoff/$(DESIGN_TOP).early
+
+YOSYS = TMPDIR=/tmp yosys
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+OPENROAD_LIBRARIES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS) \
+                     $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+export FLOW_HOME PLATFORM_DIR DESIGN_TOP NUM_CORES BUILD REPORTS
+export SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export SYNTH_FILES SYNTH_DONT_USE FLOP_LIB CLOCK_PERIOD_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIE_CELLS
+export CORE_UTILIZATION CORE_MARGIN CORE_SIDE BANK_CHANNEL NORTH_BAND MACRO_HALO_X MACRO_HALO_Y
+export ROW_MIN_WIDTH TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_TIMING_OVERFLOW PLACE_REPAIR FUNC_SDC
+
+# Stage keys
+# A key holds the settings of a stage and a hash of each input's content. It
+# is rewritten only when that changes, so a stage reruns on new content and
+# never on a new date alone. The settings come by value, so a change in
+# flow/config.mk reruns only the stages that use it.
+define write_key
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = flow/synth.tcl $(SYNTH_FILES) $(SLOW_LIBS) $(MACRO_LIBS)
+SYNTH_SETTINGS = '$(YOSYS_VERSION)' $(DESIGN_TOP) '$(SYNTH_DONT_USE)' '$(FLOP_LIB)' $(CLOCK_PERIOD_PS) \
+                 $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_FLOPS) '$(TIE_CELLS)'
+
+$(BUILD)/synth.key: FORCE
+	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	NETLIST=$@ REPORT_DIR=$(REPORTS) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+
+.PHONY: synth
+synth: $(BUILD)/1_synth.v
+
+# Floorplan: outline, macros, taps, pins and scan flops
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/common.tcl flow/scan_swap.tcl flow/macro_check.tcl \
+                   $(FUNC_SDC) $(BUILD)/1_synth.v $(OPENROAD_LIBRARIES)
+FLOORPLAN_SETTINGS = '$(OPENROAD_VERSION)' $(CORE_UTILIZATION) $(CORE_MARGIN) '$(CORE_SIDE)' \
+                     $(BANK_CHANNEL) $(NORTH_BAND) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(ROW_MIN_WIDTH) \
+                     $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER_H) $(PIN_LAYER_V) '$(DONT_USE)'
+
+$(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key
+	NETLIST=$(BUILD)/1_synth.v ODB=$@ $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+.PHONY: floorplan
+floorplan: $(BUILD)/2_floorplan.odb
+
+# Power grid
+PDN_INPUTS = flow/pdn.tcl flow/common.tcl $(BUILD)/2_floorplan.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/pdn.key: $(BUILD)/2_floorplan.odb FORCE
+	$(call write_key,$(PDN_INPUTS),'$(OPENROAD_VERSION)' $(MACRO_HALO_X) $(MACRO_HALO_Y) '$(DONT_USE)')
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.key
+	ODB_IN=$(BUILD)/2_floorplan.odb ODB=$@ $(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 \
+	  || { tail -30 $(LOGS)/3_pdn.log; exit 1; }
+
+.PHONY: pdn
+pdn: $(BUILD)/3_pdn.odb
+
+# Global placement
+GLOBAL_INPUTS = flow/global_place.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/3_pdn.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/global.key: $(BUILD)/3_pdn.odb FORCE
+	$(call write_key,$(GLOBAL_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) \
+	  $(GPL_TIMING_OVERFLOW) '$(DONT_USE)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/4_1_global.odb: $(BUILD)/global.key
+	ODB_IN=$(BUILD)/3_pdn.odb ODB=$@ $(OPENROAD) flow/global_place.tcl > $(LOGS)/4_1_global.log 2>&1 \
+	  || { tail -30 $(LOGS)/4_1_global.log; exit 1; }
+
+.PHONY: global
+global: $(BUILD)/4_1_global.odb
+
+# Repair and legalization
+PLACE_INPUTS = flow/place.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_1_global.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/place.key: $(BUILD)/4_1_global.odb FORCE
+	$(call write_key,$(PLACE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) $(PLACE_REPAIR) '$(DONT_USE)' \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/4_place.odb: $(BUILD)/place.key
+	ODB_IN=$(BUILD)/4_1_global.odb ODB=$@ $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 \
+	  || { tail -30 $(LOGS)/4_place.log; exit 1; }
+
+.PHONY: place
+place: $(BUILD)/4_place.odb
+
+# Floorplan and scan targets, then a broken case that the check must reject
+FLOORPLAN_CASE = tests/cases/floorplan/broken_floorplan.tcl
+CHECK_ENV = ODB=$(PLACED) SYNTH_STAT=$(REPORTS)/synth_stat.txt
+
+.PHONY: check-floorplan
+check-floorplan: $(PLACED)
+	$(CHECK_ENV) $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
+	$(CHECK_ENV) CASE=$(FLOORPLAN_CASE) $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_case.txt
+
+# Reports on the placed design
+REPORT_INPUTS = flow/report.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_place.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/report.key: $(BUILD)/4_place.odb FORCE
+	$(call write_key,$(REPORT_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(DONT_USE)')
+
+$(REPORTS)/place_summary.txt: $(BUILD)/report.key
+	ODB_IN=$(BUILD)/4_place.odb $(OPENROAD) flow/report.tcl > $(LOGS)/5_report.log 2>&1 \
+	  || { tail -30 $(LOGS)/5_report.log; exit 1; }
+
+.PHONY: reports
+reports: $(REPORTS)/place_summary.txt
+	cat $<
+
+# Layout picture
+$(BUILD)/image.key: $(BUILD)/4_place.odb FORCE
+	$(call write_key,flow/image.tcl $(BUILD)/4_place.odb,'$(OPENROAD_VERSION)')
+
+$(BUILD)/ldc_place.png: $(BUILD)/image.key
+	ODB_IN=$(BUILD)/4_place.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > $(LOGS)/image.log 2>&1 || { tail -30 $(LOGS)/image.log; exit 1; }
+
+.PHONY: image
+image: $(BUILD)/ldc_place.png
+
+# Constraints and taps held to the specification's limits before routing
+.PHONY: early
+early: $(PLACED)
+	signoff run signoff/$(DESIGN_TOP).toml --early $< --out $(EARLY_OUT) -j $(NUM_CORES)
+
+# CI: synthesis through plain global placement and legalization, in a folder
+# of its own, where each stage stops on its own faults, then the early
+# sign-off run and the floorplan check on that placement
+CI_BUILD = build/ci/$(DESIGN_TOP)
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0 PLACE_REPAIR=0 \
+	  EARLY_OUT=build/signoff/$(DESIGN_TOP).ci-early early check-floorplan
+
+# Function: the sign-off's design, bench, coverage and mutant checks
+.PHONY: function
+function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(DESIGN_TOP).function
+
+# Four-state reset check in Icarus, then the same on a copy with a register
+# left without reset, which must fail
+.PHONY: xstate
+xstate:
+	BUILD=build/xstate tests/xstate/run.sh
+	BUILD=build/xstate tests/xstate/run.sh --fault
+
+# Reference model self-test
+.PHONY: model-test
+model-test:
+	python3 model/test_ldc_model.py
+
+# Murphi models of the slot protocol (Debian package rumur)
+.PHONY: model
+model:
+	formal/check.sh build/formal
+
+# Testbench cases from the reference model
+.PHONY: cases
+cases:
+	python3 tests/gen_cases.py --out tests/cases
+
+# The landing check
+.PHONY: ci
+ci: model-test function xstate ci-flow

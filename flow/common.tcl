@@ -1,0 +1,54 @@
+# Session setup shared by the OpenROAD stages
+
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# A constraint that names nothing, or an endpoint left untimed, stops the flow
+proc read_constraints {sdc} {
+  tee -quiet -variable sdc_log [list read_sdc $sdc]
+  set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA.*$} $sdc_log]
+  if {[llength $problems]} {
+    puts [join $problems \n]
+    error "$sdc: [llength $problems] warnings while reading the constraints"
+  }
+  tee -quiet -variable setup_log [list check_setup -verbose]
+
+  # Scan-in pins stay open until the chains are stitched, so they are the
+  # only unconstrained endpoints allowed here.
+  set findings {}
+  set heading ""
+  foreach line [split $setup_log \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match "  *" $line]} {
+      set heading $line
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $heading] && [string match "*/SI" [string trim $line]]} {
+      continue
+    }
+    lappend findings "$heading [string trim $line]"
+  }
+  if {[llength $findings]} {
+    puts [join [lrange $findings 0 49] \n]
+    error "check_setup: [llength $findings] unconstrained or unclocked items"
+  }
+}
+
+# scan_en is left free in placement, so that its tree is buffered and sized
+# like any other net. Its paths are not timed at the functional period, since
+# it changes only between modes. Sign-off holds it by case analysis instead.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# Cell choice and wire estimates, once the design is loaded
+proc stage_setup {} {
+  set_dont_use $::env(DONT_USE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}

@@ -1,0 +1,61 @@
+# Flow settings for ldc on ASAP7, by stage
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Results repeat only at a fixed thread count
+NUM_CORES ?= 4
+
+# Libraries
+VT_LIST = L R SL
+VT_NAME_L = LVT
+VT_NAME_R = RVT
+VT_NAME_SL = SLVT
+LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+             OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+             SEQ_%_SS_nldm_220123.lib
+SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),\
+              $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
+MACRO_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Cells that no stage may use
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* \
+           DLL*_ASAP7* SDFL*_ASAP7* ICGx*DC_ASAP7*
+
+# Synthesis
+CLOCK_PERIOD_PS = 833
+SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7*
+FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_FLOPS = 4
+TIE_CELLS = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+CORE_UTILIZATION = 52
+CORE_MARGIN = 2.16
+CORE_SIDE ?=
+BANK_CHANNEL = 20
+NORTH_BAND = 45
+MACRO_HALO_X = 2.16
+MACRO_HALO_Y = 1.08
+ROW_MIN_WIDTH = 14
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 40
+PIN_LAYER_H = M4
+PIN_LAYER_V = M5
+
+# Routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+POWER_LAYERS = M8 M9
+
+# Placement
+# Each timing pass of global placement runs a full virtual repair, which
+# takes about 40 minutes at this size, so there is one, late in the spreading.
+PLACE_DENSITY = 0.60
+GPL_TIMING_DRIVEN ?= 1
+GPL_TIMING_OVERFLOW = 29
+PLACE_REPAIR ?= 1
