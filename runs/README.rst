@@ -37,7 +37,7 @@ Bench figures come from Verilator on the RTL.
      - not run
      - not run
      - not run
-     - about 127,000
+     -
      -
    * - placement, scan-enable tree, scan_en held at 0
      - de73511

@@ -8,6 +8,8 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
+![Placed layout of ldc](runs/ldc_place.png)
+
 The block is **not signed off**. The RTL, reference model, testbench and the
 flow through placement are in place; clock tree, routing, GDS and the whole
 sign-off run are the next work (see "Open items").
@@ -19,14 +21,14 @@ sign-off run are the next work (see "Open items").
 | throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 | bench `hits`, commit 4dead31 |
 | output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 4dead31 |
 | misaligned layer 0 (limit of the cache geometry) | reported | 951 cycles | bench `workload_offset`, commit 4dead31 |
-| clock | 833 ps at SS, 0.63 V, 100 C | not yet measured after placement | |
+| clock | 833 ps at SS, 0.63 V, 100 C | placed WNS +6.0 ps, TNS 0, ideal clocks | `make place`, commit de73511 |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
-| outline | square, 52% starting utilization | | |
+| outline | square, 52% starting utilization | 287.28 um core, 51.5% | `make floorplan`, commit de73511 |
 | routing layers | signals to M7, M8 and M9 power | in the flow settings | |
-| SLVT share | at most 32% | not yet measured | |
+| SLVT share | at most 32% | 0.0% after placement (97.4% LVT) | `make reports`, commit de73511 |
 | static IR drop | at most 3% per rail | not yet measured | |
 | standby power over four-layer power | at most 15% | not yet measured | |
-| cells | about 48,000 (estimate) | 116,807 at synthesis | `make synth` |
+| cells | about 48,000 (estimate); the sign-off's ceiling is 1.5 x 96,000 | 116,617 at synthesis, 125,337 placed | `make synth`, commit 4dead31 |
 
 ## Using it
 
