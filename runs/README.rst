@@ -19,8 +19,18 @@ Bench figures come from Verilator on the RTL.
      - DRC
      - cells
      - standard-cell area (um2)
-   * - first full synthesis
-     - 4dead31
+   * - synthesis at SAMPLE_DEPTH 32
+     - 1957535 with the depth set to 32
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 116,984 (with 10 macros)
+     -
+   * - synthesis at SAMPLE_DEPTH 28
+     - 4dead31 and later
      - synthesis
      -
      -
