@@ -33,11 +33,11 @@ reads the checkpoint of the stage before it and writes its own under
    * - place
      - ``flow/place.tcl``
      - ``4_place.odb``
-     - electrical repair, legalization
+     - electrical and setup repair, legalization
    * - reports
      - ``flow/report.tcl``
      - ``reports/``
-     - slow-corner timing, failing paths by unit, cells and Vt mix
+     - slow-corner timing, the worst paths by unit, cells and Vt mix
 
 Routing and the clock tree follow the same pattern and are not written yet.
 Nothing in these stages fixes a wire or a layer that they will need.
@@ -56,10 +56,10 @@ A stage reruns when the content of one of its inputs or one of its settings
 changes, not when a date does. Before each stage, make writes a key file
 holding the values of the stage's settings, the tool version and a SHA-256
 hash of each input (scripts, sources, libraries and the previous checkpoint),
-and it replaces the key only when that text changes. A new placement density
-therefore reruns placement and leaves synthesis alone. The stage's checkpoint depends
-on the key alone. Touching a file, or a previous stage that reruns and
-writes the same netlist, therefore leaves the later stages alone. Every tool
+and it replaces the key only when that text changes. The stage's checkpoint
+depends on the key alone. Touching a file leaves every stage alone, a new
+placement density reruns placement but not synthesis, and a stage that reruns
+and writes the same checkpoint leaves the later stages alone. Every tool
 writes its log to ``build/ldc/logs``, and a failing stage prints the end of
 it.
 
@@ -69,8 +69,8 @@ Synthesis
 Yosys reads the RTL with ``read_slang`` and maps at the slow corner (SS,
 0.63 V, 100 C) to the LVT, RVT and SLVT libraries. ABC maps for delay against
 the 833 ps period and picks the LVT cells, since they come first. SLVT cells
-come only from timing repair in OpenROAD, which keeps their share under the
-specification's 32%. Adders use the Kogge-Stone map and multipliers Booth
+come only from timing repair in OpenROAD, and the reports give their share
+against the specification's 32%. Adders use the Kogge-Stone map and multipliers Booth
 encoding.
 
 ``rtl/ldc_clock_gate.sv`` is a latch-and-AND model for simulation. Synthesis
@@ -114,7 +114,7 @@ For the synthesis of the full RTL (see Results), the numbers are:
    die           287.28 + 2 x 2.16                 = 291.60 um
 
 The plan expected about 7,000 um2 of cells and a core near 245 um. The RTL
-has about 34,000 flops (a quarter of the cell area), so the core came out
+has about 34,000 flops, more than half of the cell area, so the core came out
 42 um wider.
 
 ``CORE_SIDE`` in ``flow/config.mk`` fixes the side at RTL freeze. Until then
@@ -346,9 +346,9 @@ Checks
 ------
 
 ``make ci-flow`` is the flow that CI runs on every landing. It builds the
-design in ``build/ci/ldc`` with plain global placement and legalization, and
-without the timing-driven passes and the electrical repair, which take most
-of the place stage's time and change nothing that CI checks. Each stage stops
+design in ``build/ci/ldc`` with plain global placement and legalization,
+without the timing pass and the repair, which cost about 8 minutes and change
+nothing that CI checks. Each stage stops
 on its own faults: constraints that name nothing or leave an endpoint
 unconstrained, an illegal macro, and a supply pin or grid piece that is not
 connected. It then runs ``signoff run --early`` on the placed database (into
@@ -446,11 +446,13 @@ give it a cycle to spare.
 
 Before the resets were made asynchronous inputs, three paths from
 ``core_rst_n`` to the port handshakes failed, and the mesh paths above were
-the worst of the rest:
+the worst of the rest. The first placement below was timed again with the
+asynchronous resets without being placed again, and its TNS was not
+recorded then.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 18 18 18
 
    * - run
      - WNS (ps)
@@ -460,11 +462,11 @@ the worst of the rest:
      - -223.9
      - -1,095.9
      - 12
-   * - resets asynchronous, no setup repair
+   * - same placement, resets asynchronous
      - -73.3
-     - about -400
+     - not recorded
      - 9
-   * - resets asynchronous, setup repair
+   * - placed again, resets asynchronous, setup repair
      - +6.0
      - 0
      - 0
@@ -480,7 +482,7 @@ Run times, on this machine at ``NUM_CORES`` 4:
      - of which
    * - synth
      - 3.1
-     - ABC mapping about 2
+     -
    * - floorplan
      - 1.0
      -
@@ -497,11 +499,12 @@ Run times, on this machine at ``NUM_CORES`` 4:
      - 1.0
      -
    * - early sign-off run
-     - 5
-     -
+     - 5.1
+     - exceptions, constraints and port budgets in both modes
    * - ``make ci-flow``
-     - about 20
-     - plain global placement, no repair
+     - 19.3
+     - synth 2.9, floorplan 1.2, pdn 4.3, plain global placement 3.7,
+       legalization 1.7, early run 5.1, floorplan check 0.5
 
 Not run yet: the clock tree, hold at the fast corner, routing, the shift
 mode's slack, IR drop and every check of the full sign-off run. The scan

@@ -17,6 +17,7 @@ proc read_constraints {sdc} {
   # Scan-in pins stay open until the chains are stitched, so they are the
   # only unconstrained endpoints allowed here.
   set findings {}
+  set items {}
   set heading ""
   foreach line [split $setup_log \n] {
     if {[string trim $line] eq ""} {
@@ -24,12 +25,19 @@ proc read_constraints {sdc} {
     }
     if {![string match "  *" $line]} {
       set heading $line
+      dict set items $heading 0
       continue
     }
+    dict incr items $heading
     if {[string match "*unconstrained endpoints*" $heading] && [string match "*/SI" [string trim $line]]} {
       continue
     }
     lappend findings "$heading [string trim $line]"
+  }
+  dict for {heading count} $items {
+    if {$count == 0} {
+      lappend findings $heading
+    }
   }
   if {[llength $findings]} {
     puts [join [lrange $findings 0 49] \n]

@@ -54,7 +54,8 @@ POWER_LAYERS = M8 M9
 
 # Placement
 # Each timing pass of global placement runs a full virtual repair, which
-# takes about 40 minutes at this size, so there is one, late in the spreading.
+# took over 40 minutes early in the spreading and 3 late in it, so there is
+# one pass, at 29% overflow.
 PLACE_DENSITY = 0.60
 GPL_TIMING_DRIVEN ?= 1
 GPL_TIMING_OVERFLOW = 29

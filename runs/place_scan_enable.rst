@@ -29,9 +29,12 @@ the repair of that one net dominated the run. In functional operation
 ``scan_en`` is constant, and in shift mode it has 10 ns.
 
 Two changes followed. The scan swap now hangs the scan-enable pins under a
-two-level buffer tree, grouped in netlist order so that a register's bits
-share a buffer, and placement holds ``scan_en`` at 0 as the functional
-constraints do. Global placement then took about 7 minutes and the whole
+two-level buffer tree (1,110 leaf and 44 trunk buffers), grouped by unit in
+netlist order so that a register's bits share a buffer, and placement sets
+the paths from ``scan_en`` false, so that the tree is still sized for slew
+and capacitance but no longer timed against the 1.2 GHz clock. The global
+placer's timing pass also moved late into the spreading (29% overflow),
+where its virtual repair takes minutes instead of over forty. Global placement then took about 7 minutes and the whole
 placement about 20.
 
 .. list-table::
