@@ -28,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the inferred clock gates take scan_en on their test enable in synthesis"
+
+# Power from the sustained workload, over its active video
+[power]
+workload = "test=workload"
+from_ns = "active_start_ns"
+to_ns = "active_end_ns"
