@@ -130,8 +130,12 @@ the controller. Each packet is six bytes on consecutive valid cycles:
 
 A node frames a packet from the first valid byte after an idle cycle, or after
 the sixth byte of the previous packet. After ``ring_rst_n`` rises, the node
-takes bytes from the third rising edge of ``ring_clk`` on; a packet that
-starts earlier is dropped whole. An idle cycle inside a packet discards
+ignores ``cfg_in_valid`` at the first two rising edges of ``ring_clk`` and
+frames packets from the third edge on, the first valid byte taken starting
+a packet. A rise within the synchronizer's setup and hold window may add one
+edge. A controller must therefore leave an idle cycle after a packet that
+it started within two edges of the release, or the rest of that packet is
+framed as a new one. An idle cycle inside a packet discards
 it, and the bytes already forwarded are discarded the same way by the next
 node. Each node forwards a packet as follows.
 
