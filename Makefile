@@ -199,3 +199,15 @@ cases:
 # The landing check
 .PHONY: ci
 ci: model-test function xstate ci-flow
+
+# Unit benches, outside CI
+.PHONY: unit
+unit:
+	tests/unit/lane/run.sh build/unit/lane
+	tests/unit/walker/run.sh build/unit/walker
+	BUILD=build/unit/ctrl tests/unit/ctrl/run.sh
+	BUILD=build/unit/stream tests/unit/stream/run.sh
+	mkdir -p build/unit/decoder
+	verilator --binary --timing -j 4 -Wno-fatal --top-module ldc_decoder_fill_tb \
+	  -Mdir build/unit/decoder rtl/ldc_decoder.sv rtl/ldc_fill.sv tests/unit/decoder/ldc_decoder_fill_tb.sv
+	build/unit/decoder/Vldc_decoder_fill_tb

@@ -38,6 +38,7 @@ sign-off run are the next work (see "Open items").
 | `make synth`, `make floorplan`, `make place` | the flow stages; each redoes itself only when the content of its inputs changes |
 | `make model` | the Murphi models of the slot protocol (needs the Debian package `rumur`) |
 | `make cases` | regenerates the testbench cases from the reference model |
+| `make unit` | the unit benches of the lanes, walker, decoders and fill, control, and stream units (outside CI) |
 
 Tools: the installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. The flow uses Yosys (with `read_slang`),
