@@ -26,10 +26,11 @@ OPENROAD_LIBRARIES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO
                      $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 export FLOW_HOME PLATFORM_DIR DESIGN_TOP NUM_CORES BUILD REPORTS
-export SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export SYNTH_FILES SYNTH_DONT_USE FLOP_LIB CLOCK_PERIOD_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIE_CELLS
 export CORE_UTILIZATION CORE_MARGIN CORE_SIDE BANK_CHANNEL NORTH_BAND MACRO_HALO_X MACRO_HALO_Y
 export ROW_MIN_WIDTH TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
+export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_CELLS VT_LIST
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_TIMING_OVERFLOW PLACE_REPAIR FUNC_SDC
 
 # Stage keys
@@ -105,19 +106,118 @@ $(BUILD)/4_1_global.odb: $(BUILD)/global.key
 .PHONY: global
 global: $(BUILD)/4_1_global.odb
 
-# Repair and legalization
-PLACE_INPUTS = flow/place.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_1_global.odb $(OPENROAD_LIBRARIES)
+# Scan chains stitched by location
+SCAN_INPUTS = flow/scan_stitch.tcl flow/common.tcl $(BUILD)/4_1_global.odb $(OPENROAD_LIBRARIES)
 
-$(BUILD)/place.key: $(BUILD)/4_1_global.odb FORCE
+$(BUILD)/scan.key: $(BUILD)/4_1_global.odb FORCE
+	$(call write_key,$(SCAN_INPUTS),'$(OPENROAD_VERSION)' '$(DONT_USE)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/4_2_scan.odb: $(BUILD)/scan.key
+	ODB_IN=$(BUILD)/4_1_global.odb ODB=$@ $(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/4_2_scan.log 2>&1 \
+	  || { tail -30 $(LOGS)/4_2_scan.log; exit 1; }
+
+.PHONY: scan
+scan: $(BUILD)/4_2_scan.odb
+
+# Repair and legalization
+PLACE_INPUTS = flow/place.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_2_scan.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/place.key: $(BUILD)/4_2_scan.odb FORCE
 	$(call write_key,$(PLACE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) $(PLACE_REPAIR) '$(DONT_USE)' \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/4_place.odb: $(BUILD)/place.key
-	ODB_IN=$(BUILD)/4_1_global.odb ODB=$@ $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 \
+	ODB_IN=$(BUILD)/4_2_scan.odb ODB=$@ $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 \
 	  || { tail -30 $(LOGS)/4_place.log; exit 1; }
 
 .PHONY: place
 place: $(BUILD)/4_place.odb
+
+# Clock tree and repair at both corners
+FLOW_LIBRARIES = $(OPENROAD_LIBRARIES) $(FAST_LIBS)
+CTS_INPUTS = flow/cts.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_place.odb $(FLOW_LIBRARIES)
+
+$(BUILD)/cts.key: $(BUILD)/4_place.odb FORCE
+	$(call write_key,$(CTS_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(DONT_USE)' $(CTS_ROOT_BUFFER) \
+	  '$(CTS_BUFFERS)' $(HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.key
+	ODB_IN=$(BUILD)/4_place.odb ODB=$@ $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
+	  || { tail -30 $(LOGS)/5_cts.log; exit 1; }
+
+.PHONY: cts
+cts: $(BUILD)/5_cts.odb
+
+# Global routing, repair and filler
+GRT_INPUTS = flow/global_route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_cts.odb $(FLOW_LIBRARIES)
+
+$(BUILD)/grt.key: $(BUILD)/5_cts.odb FORCE
+	$(call write_key,$(GRT_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(DONT_USE)' $(HOLD_MARGIN_PS) \
+	  $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) '$(FILL_CELLS)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.key
+	ODB_IN=$(BUILD)/5_cts.odb ODB=$@ $(OPENROAD) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	  || { tail -30 $(LOGS)/5_1_grt.log; exit 1; }
+
+.PHONY: grt
+grt: $(BUILD)/5_1_grt.odb
+
+# Detailed routing
+ROUTE_INPUTS = flow/detail_route.tcl flow/common.tcl $(BUILD)/5_1_grt.odb $(OPENROAD_LIBRARIES)
+
+$(BUILD)/route.key: $(BUILD)/5_1_grt.odb FORCE
+	$(call write_key,$(ROUTE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.key
+	ODB_IN=$(BUILD)/5_1_grt.odb ODB=$@ $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	  || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
+
+.PHONY: route
+route: $(BUILD)/5_2_route.odb
+
+# Final database, DEF, netlist, parasitics and GDS
+FINAL_INPUTS = flow/final.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_route.odb $(FLOW_LIBRARIES)
+
+$(BUILD)/final.key: $(BUILD)/5_2_route.odb FORCE
+	$(call write_key,$(FINAL_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(PHYSICAL_CELLS)')
+
+$(BUILD)/6_final.odb: $(BUILD)/final.key
+	ODB_IN=$(BUILD)/5_2_route.odb ODB=$@ DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
+	  PHYSICAL_CELLS='$(PHYSICAL_CELLS)' $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || { tail -30 $(LOGS)/6_final.log; exit 1; }
+
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/gds.key: $(BUILD)/6_final.odb FORCE
+	$(call write_key,flow/gds.py $(BUILD)/6_final.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),'$(PYTHON_EXE)')
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.key
+	DEF=$(BUILD)/6_final.def GDS=$@ CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+
+.PHONY: final
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# Hand-off views, one corner a session
+VIEWS = $(BUILD)/views
+VIEW_INPUTS = flow/views.tcl $(FUNC_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_LIBRARIES)
+
+$(BUILD)/views.key: $(BUILD)/6_final.odb FORCE
+	$(call write_key,$(VIEW_INPUTS),'$(OPENROAD_VERSION)')
+
+$(VIEWS)/ldc_slow.lib: $(BUILD)/views.key
+	@mkdir -p $(VIEWS)
+	CORNER=slow CORNER_LIBS='$(SLOW_LIBS)' ODB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || { tail -30 $(LOGS)/views_slow.log; exit 1; }
+
+$(VIEWS)/ldc_fast.lib: $(BUILD)/views.key
+	@mkdir -p $(VIEWS)
+	CORNER=fast CORNER_LIBS='$(FAST_LIBS)' ODB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || { tail -30 $(LOGS)/views_fast.log; exit 1; }
+
+.PHONY: views
+views: $(VIEWS)/ldc_slow.lib $(VIEWS)/ldc_fast.lib $(BUILD)/6_final.gds
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/
 
 # Floorplan and scan targets, then a broken case that the check must reject
 FLOORPLAN_CASE = tests/cases/floorplan/broken_floorplan.tcl

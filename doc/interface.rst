@@ -65,7 +65,7 @@ Ports
      - in
      -
      - scan shift enable, and test mode (reset synchronizers bypassed)
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
      -
      - scan chains; ``scan_out`` is low until scan is inserted

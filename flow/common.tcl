@@ -1,7 +1,19 @@
 # Session setup shared by the OpenROAD stages
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Libraries: the slow corner up to placement, and the fast one beside it from
+# the clock tree on, where hold is repaired
+if {[info exists ::flow_corners]} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # A constraint that names nothing, or an endpoint left untimed, stops the flow

@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 # Results repeat only at a fixed thread count
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # Libraries
 VT_LIST = L R SL
@@ -15,6 +15,8 @@ LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
              OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
              SEQ_%_SS_nldm_220123.lib
 SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),\
+              $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
+FAST_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(subst _SS_,_FF_,$(LIB_GROUPS)),\
               $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
 MACRO_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -60,3 +62,20 @@ PLACE_DENSITY = 0.60
 GPL_TIMING_DRIVEN ?= 1
 GPL_TIMING_OVERFLOW = 29
 PLACE_REPAIR ?= 1
+
+# Clock tree
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+HOLD_MARGIN_PS = 10
+
+# Global routing
+# Stock adjustment above M2. M2 carries the cell pins' access and the rails
+# beside them, so it is kept lighter.
+ROUTE_ADJUSTMENT = 0.25
+ROUTE_ADJUSTMENT_M2 = 0.45
+FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+             DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Final views
+PHYSICAL_CELLS = TAPCELL* DECAP* FILLER*
+PYTHON_EXE ?= python3

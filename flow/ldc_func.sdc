@@ -67,8 +67,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Resets are asserted asynchronously, into the reset synchronizers and the
 # gates that hold the port handshakes low. They count from their pins, and
 # each is bounded by one period of its domain.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Their delays count from the clocks' ideal edges, since each bound below
+# ignores clock latency and a reference pin's latency would count on one side.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # core_rst_n: bounded by one core period
 set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n: asynchronous, so no hold check

@@ -46,9 +46,8 @@ proc split_net {source pins level size master} {
   dict for {unit members} $groups {
     set members [lsort -command compare_pins $members]
     for {set first 0} {$first < [llength $members]} {incr first $size} {
-      set name scan_en_${level}_$count
-      set net [odb::dbNet_create $block $name]
-      set driver [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block scan_en_${level}_$count]
+      set driver [odb::dbInst_create $block $master scan_en_${level}_buffer_$count]
       [$driver findITerm Y] connect $net
       foreach pin [lrange $members $first [expr {$first + $size - 1}]] {
         $pin disconnect

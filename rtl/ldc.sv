@@ -4,7 +4,7 @@
 // from it into the sample file, and the blender composites each pixel.
 module ldc #(
   parameter int SAMPLE_DEPTH = 28,
-  parameter int SCAN_CHAINS = 32
+  parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

@@ -2,9 +2,13 @@
 include = "signoff/ldc.limits.toml"
 design = "design.json"
 
+# The database under test; an earlier stage's can be named while working
+[vars]
+odb = "build/ldc/6_final.odb"
+
 [files]
 synth = "build/ldc/1_synth.v"
-odb = "build/ldc/6_final.odb"
+odb = "$odb"
 gds = "build/ldc/6_final.gds"
 
 [[mode]]
@@ -34,3 +38,38 @@ reason = "scan flops replace the flops after the floorplan, and the inferred clo
 workload = "test=workload"
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
+
+# Fixed fields of every AXI read
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "every read is a 32-byte aligned INCR burst of 32-byte beats with ID 0, cache 0011 and protection 000 (interface specification, AXI read master)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid"]
+reason = "every read uses ID 0, so beats return in order and the ID carries nothing"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ctrl_request", "u_config.ctrl_ack", "u_config.copy_request", "u_config.copy_ack", "axi_error",
+        "u_ring_reset_sync.second_stage"]
+reason = "the two four-phase handshakes between the ring and core domains, the sticky AXI error flag into STATUS, and the ring reset's release into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ctrl_transfer", "u_config.transfer_take", "u_config.transfer_global", "u_config.transfer_layer"]
+reason = "CTRL is written before its request rises and the transfer set at the snapshot before the acknowledge rises. Both hold until the handshake ends, and the core loads them on its synchronized request or acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.request_frame", "u_config.request_take_all"]
+reason = "the frame number and the take-all flag are written with the copy request and held until the next one, and the ring domain takes them at its snapshot, on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each raw reset is asserted asynchronously and released through its domain's reset synchronizer"

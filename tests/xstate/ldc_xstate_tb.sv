@@ -54,8 +54,8 @@ module ldc_xstate_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
 
   ldc dut (
     .core_clk      (core_clk),

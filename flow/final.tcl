@@ -1,0 +1,25 @@
+# Final views: database, DEF, netlist, parasitics and timing with them
+set ::flow_corners 1
+source [file dirname [info script]]/common.tcl
+read_db $::env(ODB_IN)
+stage_setup
+
+# Database and DEF before extraction, which drops the router's patches
+write_db $::env(ODB)
+write_def $::env(DEF)
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(NETLIST)
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,43 @@
+# Global routing, repair against routed wire estimates, and filler
+set ::flow_corners 1
+source [file dirname [info script]]/common.tcl
+read_db $::env(ODB_IN)
+stage_setup
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on routed estimates
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing and
+# repair has nothing to do. It runs to show that.
+check_antennas -report_file $::env(REPORTS)/antenna_global.rpt
+
+# Decap and filler before detailed routing, so that the router sees them
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $::env(ODB)
