@@ -284,6 +284,14 @@ Resets
        committed set, fresh or not; frames start again at the next CTRL write of
        one
 
+In test mode (``scan_mode`` high, ``scan_en`` low) the block works as in
+functional mode, except that the reset synchronizers are bypassed. Each
+domain's registers then take ``core_rst_n`` or ``ring_rst_n`` directly at their
+clock edges, so a domain leaves reset at the first rising edge of its clock at
+which its pin is high, and the ring node frames packets from that edge on
+instead of the third. The reset pins must then meet setup and hold to their
+clock, and ``scan_mode`` may change only while both resets are asserted.
+
 Memory formats
 --------------
 

@@ -13,7 +13,8 @@ requirements, not from the RTL.
 Each run is one simulation, chosen with ``+test=NAME``. The sign-off
 appends ``+period_ns=0.833``, which sets the ``core_clk`` period. The ring
 clock is 10 ns with its own phase. Both resets are asserted from time zero
-and released at 200 ns (ring) and 237 ns (core). Scan inputs stay at zero.
+and released at 200 ns (ring) and 237 ns (core). Scan inputs stay at zero,
+except that ``reset_core`` ends in test mode (``scan_mode`` high).
 
 Building and running
 --------------------
@@ -202,6 +203,8 @@ Runs
        ring cycle, with a CTRL write of 1 starting in that cycle. The first
        two frames after it must match, every TAKEN register must read 1 (the
        first copy takes every committed set) and STATUS must read frame 2.
+       Both resets are then pulsed in test mode (see below), and a 64 by 16
+       frame of two layers, with every set written again, must match.
      - R3, R9
      - ``reset_outstanding_reads``, ``first_read_after_reset_cycles``
    * - ``reset_ring``
@@ -278,7 +281,8 @@ Runs
      - ``arready`` and ``rvalid`` low in 30% of cycles, display ready in 50%,
        fabric latency 60. Frames of 1 by 1, 33 by 3 (layer 1 off), 100 by 20
        and 40 by 4 (no layer, all black) pixels, then two quads turned by 45
-       degrees either way over 48 by 48 textures. While the one-pixel frames
+       degrees either way over 48 by 48 textures, then 96 by 8 pixels of four
+       steep layers that turn back (see below). While the one-pixel frames
        run, STATUS is read 150 times. Its frame number must never go back,
        and at least one read must show a copy open (bit 17).
      -
@@ -316,6 +320,43 @@ packet of its own there, and the idle cycle keeps it short, so it is
 discarded.
 Between the three releases ``ring_rst_n`` is pulsed low for three ring
 cycles, and ``cfg_out_valid`` must stay low during each pulse.
+
+Test mode
+~~~~~~~~~
+
+With ``scan_mode`` high and ``scan_en`` low the reset synchronizers are
+bypassed, so a domain leaves reset at the first edge of its clock at which
+its reset pin is high. At the end of ``reset_core`` both resets are asserted
+together, ``scan_mode`` is raised while they are low, and ``core_rst_n`` is
+released in the middle of a core cycle. ``ring_rst_n`` then rises 1 ns after
+a ring edge with a read of STATUS whose first byte the node samples at the
+next edge. Exactly one reply must leave the node, header ``0xC0`` and data
+zero. In functional mode the node would drop this packet, as the table
+above shows. Every set is then written and committed again, and one frame
+started by a CTRL write must match the model. Every TAKEN register and
+STATUS must then read frame 1.
+
+Lookups on a slot just taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot tags read a lookup's slot two stages, and check it one stage,
+before the stage that allocates slots. A lookup one or two ops behind an
+allocation of its own slot must therefore see the new tag and the pending
+state, not the old entry. Ordinary layers
+seldom get there, because consecutive lookups of one layer lie in
+neighbouring tiles and so in different slots.
+
+The last frame of ``stalls`` makes this happen on every line. Its four
+layers are one tile column wide within textures of 320 by 64 texels, with
+every sample on a texel centre. Along each line v climbs 16 texels a pixel
+(layers 0 and 2) or 8 texels a pixel (layers 1 and 3) up to a mesh column,
+and falls as fast after it. Every pixel then needs a new tile that lies in
+the slot of the tile one or two pixels earlier. Past the turn the layer asks
+again for the tile that the allocation just ahead of it has evicted, so a
+stale tag would give a false hit and wrong pixels. The turns lie on mesh
+columns, where the mesh unit streams on without a gap. The generator
+checks that lookups ask for a tile evicted one op ahead of them, and for
+one evicted two ops ahead, each at least as often as the frame has lines.
 
 Walker at the edge of its lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,23 +469,24 @@ The table gives the runs of the RTL as it stood when this page was written
      - hit_cycles_per_kpixel 2000 over 1,119 pixels (target at most 2,000)
    * - ``workload``
      - pass
-     - 1.3
+     - 2.0
      - underflow_cycles 0 (target 0)
    * - ``workload_offset``
      - pass
-     - 1.4
+     - 1.9
      - offset_underflow_cycles 953
    * - ``standby``
      - pass
-     - 0.1
+     - 0.2
      -
    * - ``reset_core``
      - pass
-     - 0.7
-     - reset_outstanding_reads 17, first_read_after_reset_cycles 141
+     - 1.1
+     - reset_outstanding_reads 17, first_read_after_reset_cycles 141;
+       test-mode frame matches
    * - ``reset_ring``
      - pass
-     - 0.8
+     - 0.4
      - pixel gap 411 cycles in the reset, 444 before
    * - ``errors``
      - pass
@@ -452,11 +494,11 @@ The table gives the runs of the RTL as it stood when this page was written
      - error_beats_sent 8, split_bursts 9
    * - ``edges``
      - pass
-     - 0.5
+     - 0.4
      -
    * - ``frames``
      - pass
-     - 0.4
+     - 0.5
      - each step taken by the next frame
    * - ``ring``
      - pass
@@ -464,35 +506,54 @@ The table gives the runs of the RTL as it stood when this page was written
      - ring_delay_cycles 2
    * - ``skew``
      - pass
-     - 1.2
+     - 1.1
      - four frames, 82 us simulated
    * - ``stalls``
      - pass
-     - 0.5
-     - 54 frames, copy_open_reads 23
+     - 0.6
+     - 55 frames, copy_open_reads 23
    * - all twelve
      -
-     - 7.2
+     - 8.6
      -
 
 The sign-off's mutant check (``--only mutants``) passed on this bench with
-no survivor: 50 mutants caught and one judged equivalent. ``skew`` catches
+no survivor: 30 of 30 caught in the draw over all modules and 20 of 20 in
+control logic, with one more mutant proved equivalent. ``skew`` catches
 a stuck bit of tile y in the tile requests of layer 3, a wrong last-use
 read in layer 2 and a wrong last-use write in layer 0, all in its last two
 frames, and ``reset_ring`` catches a ring reset synchronizer that releases
 one edge early.
 
-With every register of the RTL started at all ones (Verilator
-``--x-initial unique``) all twelve runs pass. Started at random (seeds 1 to
-3), every run that starts frames fails on a tile read at an address that
-no case configures, right after the first CTRL write and before the first
-frame start: the walker's row prefetch fires on frame state that is loaded
-only at a frame start. Only ``ring`` passes from a random start. Line
-coverage of the RTL over all twelve runs, measured with Verilator's line
-and toggle coverage, is 94% or more in every unit apart from the
-clock-gate and reset-synchronizer wrappers (88% and 93%), whose scan inputs
-never move. The sign-off's coverage and gate-level checks were not run
-here.
+With every register and memory of the RTL started at all ones, or at
+random with seeds 1 to 3 (Verilator ``--x-initial unique``), all twelve
+runs pass.
+
+The sign-off's coverage check reaches 99.6% of the RTL's lines (1,597 of
+1,603) and 99.6% of its branches (725 of 728). The points left cannot be
+reached from the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - point
+     - why no input reaches it
+   * - ``ldc_frame_ctrl``, enable withdrawn in ``WAKE``
+     - The frame enable changes only through the CTRL four-phase
+       handshake. After it rises, the handshake must complete and a new
+       request cross to the core before it can fall, which takes at least
+       six core cycles whatever the ring clock. ``WAKE`` lasts four.
+   * - ``ldc_frame_ctrl``, ``default`` state
+     - State code 7 is never assigned.
+   * - ``ldc_walker``, ``pending_count_q`` below zero
+     - The count follows the layer's slots in the pending state. A fill only
+       completes a pending slot, and a frame starts only once none is
+       pending, so fills never outnumber the count and the allocation.
+
+The test-mode part of ``reset_core`` reaches the bypass of the reset
+synchronizers, and the last frame of ``stalls`` the two tag bypasses of the
+slot tags. The sign-off's gate-level runs were not made here.
 
 Limits of the bench
 -------------------
@@ -500,6 +561,9 @@ Limits of the bench
 * The bench sees only the ports, so lane skew, slot reuse and the sample-file
   lead are exercised but not measured. The unit tests of the walker cover the
   slot rules directly.
+* Test mode runs only for one frame at the end of ``reset_core``. The
+  core's own release edge in test mode does not show at the ports and is
+  not checked.
 * The ring release is checked with ``ring_rst_n`` rising clear of a ring
   clock edge. A release within the synchronizer's setup and hold window may
   move the first edge that counts by one, and is not simulated.

@@ -73,3 +73,19 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each raw reset is asserted asynchronously and released through its domain's reset synchronizer"
+
+# Points that no input reaches
+[[coverage.exclude]]
+module = "ldc_frame_ctrl"
+text = ["if (!frame_enable) begin"]
+reason = "frame_enable changes only through the CTRL four-phase handshake, at least six core cycles apart, while WAKE lasts four cycles after the rise, so no input withdraws the enable in WAKE"
+
+[[coverage.exclude]]
+module = "ldc_frame_ctrl"
+text = ["default: state <= STANDBY;"]
+reason = "state code 7 is never assigned, so no input leads to it"
+
+[[coverage.exclude]]
+module = "ldc_walker"
+text = [">= {4'd0, fills_here}) begin"]
+reason = "pending_count_q equals the layer's slots in the pending state, and a fill only completes a pending slot, so fills never exceed the count plus the allocation"

@@ -1147,6 +1147,47 @@ module ldc_tb;
       read_expect(REG_TAKEN_GLOBAL + 8'(k), 32'hffff_ffff, 32'd1, "taken after core reset");
     end
     read_expect(REG_STATUS, 32'h0000_ffff, 32'd2, "status after core reset");
+
+    run_test_mode(1);
+  endtask
+
+  // Test mode bypasses both reset synchronizers, so each domain leaves reset
+  // at the first edge of its clock with the pin high. Both resets are pulsed
+  // with scan_mode raised while they are low, and the node must answer a read
+  // whose first byte it samples at the first ring edge after the release.
+  task automatic run_test_mode(input int step);
+    @(posedge core_clk);
+    #(core_high_ns / 2.0);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    drop_open_frame();
+    core_cycles(24);
+    scan_mode = 1'b1;
+    core_cycles(24);
+
+    #(core_high_ns / 2.0);
+    core_rst_n = 1'b1;
+    ring_raw = 1'b1;
+    release_with_packet(1, 8'h40, REG_STATUS, 32'h0);
+    if (raw_packets.size() != 1 || raw_packets[0] != {32'h0, REG_STATUS, 8'hc0}) begin
+      fail($sformatf("%0d ring packets for a read started at the first ring edge in test mode",
+                     raw_packets.size()));
+    end
+    ring_forget();
+    ring_raw = 1'b0;
+
+    // every set written again, and the first frame numbered one
+    apply_step(step);
+    add_epoch(frame_number_base + 1, step);
+    enable_frames(1'b1);
+    wait_frames(frame_number_base + 1);
+    enable_frames(1'b0);
+    wait_idle();
+    check_frames(frame_number_base + 1);
+    for (int k = 0; k < 5; k++) begin
+      read_expect(REG_TAKEN_GLOBAL + 8'(k), 32'hffff_ffff, 32'd1, "taken in test mode");
+    end
+    read_expect(REG_STATUS, 32'hffff_ffff, 32'd1, "status in test mode");
   endtask
 
   // Raises ring_rst_n 1 ns after a ring edge and sends a packet whose first

@@ -80,9 +80,12 @@ class Case:
                 v = v0 + dv_column * c + dv_row * r
                 row.append((u & 0xFFFF, v & 0xFFFF))
             points.append(row)
+        return self.mesh_points(base, points)
+
+    def mesh_points(self, base, points):
         model.make_mesh(self.memory, base, points)
-        for r in range(rows):
-            for beat in range(base + 512 * r, base + 512 * r + 4 * columns, 32):
+        for r, row in enumerate(points):
+            for beat in range(base + 512 * r, base + 512 * r + 4 * len(row), 32):
                 self.beats.setdefault(beat & ~31, 0)
         return points
 
@@ -259,6 +262,19 @@ def run_reset_core():
         mesh_base = 0x33_0000_0000 + 0x1000 * layer
         case.mesh(mesh_base, width, height, 6 * layer, 5 * layer, 640, 0, 0, 640)
         case.layer(layer, True, 0x34_0000_0000 + 0x100_0000 * layer, 330, 32, mesh_base)
+    case.commit(0x1F)
+    case.render()
+
+    # After both resets in test mode every set is written again from zero.
+    case.next_step()
+    case.config.ring_reset()
+    case.config.core_reset()
+    width, height = 64, 16
+    case.size(width, height)
+    for layer in (0, 3):
+        mesh_base = 0x33_0010_0000 + 0x1000 * layer
+        case.mesh(mesh_base, width, height, 20 + 9 * layer, 12 + 7 * layer, 560, 24, -24, 560)
+        case.layer(layer, True, 0x35_0000_0000 + 0x100_0000 * layer, 80, 40, mesh_base)
     case.commit(0x1F)
     case.render()
     return case
@@ -643,7 +659,74 @@ def run_stalls():
         case.reg(layer_register(layer, 0), 0)
     case.commit(0x1F)
     case.render()
+
+    # Steep layers that turn back at a mesh column: v climbs 16 or 8 texels a
+    # pixel up to the turn and falls as fast after it. Each pixel's tile lies
+    # two or one tile rows from the previous one, so a lookup often meets the
+    # slot that the lookup one or two ops ahead has just taken, and past the
+    # turn it asks for the very tile that was evicted there. Mesh cells stream
+    # without a gap, so the ops follow each other closely.
+    case.next_step()
+    width, height = 96, 8
+    case.size(width, height)
+    layers = []
+    for layer, (slope, turn) in enumerate([(16, 1), (8, 2), (16, 2), (8, 1)]):
+        mesh_base = 0x15_0020_0000 + 0x1000 * layer
+        peak = 64 - slope
+        points = [[(128 * (33 + 2 * layer) + 512 * r + 8,
+                    (16 * (peak - 32 * slope * abs(c - turn)) + 8) & 0xFFFF)
+                   for c in range(4)] for r in range(2)]
+        case.mesh_points(mesh_base, points)
+        layer_set = model.LayerSet(True, 0x16_9000_0000 + 0x100_0000 * layer, 320, 64, mesh_base)
+        case.layer(layer, True, layer_set.tex_base, layer_set.tex_width, layer_set.tex_height,
+                   mesh_base)
+        layers.append((points, layer_set))
+    case.commit(0x1F)
+    check_slot_reuse(layers, width, height)
+    case.render()
     return case
+
+
+def lookups(points, layer_set, width, height):
+    # The walker's op stream for one layer: the tiles that the previous pixel
+    # did not use, one op each, or one op without a lookup.
+    ops = []
+    previous = set()
+    for y in range(height):
+        for x in range(width):
+            u = interpolate(points, x, y, 0)
+            v = interpolate(points, x, y, 1)
+            tiles = set()
+            if (u >> 6) < layer_set.tex_width and (v >> 6) < layer_set.tex_height:
+                columns = tap_range(u, layer_set.tex_width)
+                rows = tap_range(v, layer_set.tex_height)
+                tiles = {(tx // 8, ty // 8) for tx in columns for ty in rows}
+            fresh = sorted(tiles - previous, key=lambda tile: (tile[1], tile[0]))
+            ops.extend(fresh or [None])
+            previous = tiles
+    return ops
+
+
+def check_slot_reuse(layers, width, height):
+    # Lookups that ask for the tile that the lookup one op ahead has just
+    # evicted from their slot, and those two ops behind such an eviction,
+    # each at least as often as the frame has lines.
+    for distance in (1, 2):
+        returns = 0
+        for points, layer_set in layers:
+            ops = lookups(points, layer_set, width, height)
+            slots = {}
+            evicted = []
+            for tile in ops:
+                slot = tile and (tile[0] % 32, tile[1] % 2)
+                evicted.append(slots.get(slot) if tile and slots.get(slot) != tile else None)
+                if tile:
+                    slots[slot] = tile
+            returns += sum(1 for k in range(len(ops) - distance)
+                           if evicted[k] and ops[k + distance] == evicted[k])
+        if returns < height:
+            raise SystemExit("stalls: %d lookups return to a tile evicted %d ops ahead" % (
+                returns, distance))
 
 
 RUNS = {
