@@ -10,25 +10,36 @@ free_scan_enable
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Root gate at the core centre
-# The main tree then starts midway between the bank groups, and the
-# always-on branch is only the run from the south pin up to the gate.
+# Clock gates in LVT
+# Every gated register's clock passes a gate, so the faster gates take tens
+# of picoseconds off the insertion delay, and their shorter setup eases the
+# root gate's enable.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} $master -> drive]} {
+    $inst swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_L]
+  }
+}
+
+# Root gate at the core centre, with the register that drives its enable
+# beside it. The main tree then starts midway between the bank groups, and
+# the always-on branch is only the run from the south pin up to the gate.
 set core [$block getCoreArea]
-set root_gate [$block findInst u_root_gate.u_cell]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set root_gate [$block findInst u_root_gate.u_cell]
 $root_gate setLocation $core_x $core_y
-$root_gate setPlacementStatus PLACED
+set enable_register [[[$root_gate findITerm ENA] getNet] getFirstOutput]
+[$enable_register getInst] setLocation [expr {$core_x - 2 * $dbu}] $core_y
 
 # SRAM clock pins off the tree
-# The tree builder would put the ten macros on a tree of their own, clocked
-# well before the registers that feed them. They are hung on the register
-# tree once it is built.
+# The tree builder would put the ten macros on a tree of their own. They are
+# hung on the register tree once it is built.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend macro_pins $pin [$pin getNet]
+    lappend macro_pins $pin
     $pin disconnect
   }
 }
@@ -37,64 +48,53 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins onto the leaf nets of their own tree
-# Each macro takes the leaf net of the nearest register that is clocked from
-# the same gate, with no other gate on the way.
-proc clock_gate_of {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![regexp {^(BUF|INV|CKINV)} $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-foreach {pin old_net} $macro_pins {
+# SRAM clocks, a few stages ahead of their input registers
+# Each macro is clocked from the tree node three cells above the register
+# that drives its first address bit, through a buffer of its own at the
+# pin. The macro then sees the edge a little before that register does,
+# which covers the macro's 50 ps hold on all its inputs without hold
+# buffers, and gives its read path the same time back.
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+foreach pin $macro_pins {
   set macro [$pin getInst]
-  set gate [clock_gate_of $old_net]
-  set macro_box [$pin getBBox]
-  set pin_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
-  set pin_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e30
-  set checked {}
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance >= $best_distance} {
-      continue
-    }
-    set net_name [$net getName]
-    if {![dict exists $checked $net_name]} {
-      dict set checked $net_name [expr {[clock_gate_of $net] eq $gate}]
-    }
-    if {[dict get $checked $net_name]} {
-      set best $net
-      set best_distance $distance
+  set net [[$macro findITerm {addr_in[0]}] getNet]
+  set register ""
+  for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isSequential]} {
+      set register $driver
+    } else {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
     }
   }
-  if {$best eq ""} {
-    error "no register leaf net found for [$macro getName]"
+  if {$register eq ""} {
+    error "no register found behind [$macro getName]/addr_in\[0\]"
   }
-  $pin connect $best
-  utl::report "[$macro getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  set node [[$register findITerm CLK] getNet]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set driver [[$node getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set node [$input getNet]
+  }
+  set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]
+  set clock_net [odb::dbNet_create $block clknet_${name}]
+  $clock_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_${name}]
+  [$buffer findITerm A] connect $node
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  set box [$pin getBBox]
+  $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::report "[$macro getName]/clk from [$node getName], three cells above [$register getName]"
 }
 
 set_propagated_clock [all_clocks]

@@ -51,6 +51,7 @@ module ldc #(
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
   logic root_enable;
+  logic root_open;
   logic core_gclk;
 
   ldc_reset_sync u_core_reset_sync (
@@ -68,10 +69,16 @@ module ldc #(
   );
 
   // The root gate stays open during reset so that every register behind it
-  // sees its synchronous reset.
+  // sees its synchronous reset. Its enable comes straight from a register,
+  // because the gate sees the clock at the root of the tree, hundreds of
+  // picoseconds before the registers that compute the enable.
+  always_ff @(posedge core_clk) begin
+    root_open <= root_enable | ~core_rst_sync_n;
+  end
+
   ldc_clock_gate u_root_gate (
     .clk         (core_clk),
-    .enable      (root_enable | ~core_rst_sync_n),
+    .enable      (root_open),
     .test_enable (scan_en),
     .gclk        (core_gclk)
   );
