@@ -113,7 +113,8 @@ $(BUILD)/scan.key: $(BUILD)/4_1_global.odb FORCE
 	$(call write_key,$(SCAN_INPUTS),'$(OPENROAD_VERSION)' '$(DONT_USE)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/4_2_scan.odb: $(BUILD)/scan.key
-	ODB_IN=$(BUILD)/4_1_global.odb ODB=$@ $(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/4_2_scan.log 2>&1 \
+	ODB_IN=$(BUILD)/4_1_global.odb ODB=$@ NETLIST=$(BUILD)/4_2_scan.v $(OPENROAD) flow/scan_stitch.tcl \
+	  > $(LOGS)/4_2_scan.log 2>&1 \
 	  || { tail -30 $(LOGS)/4_2_scan.log; exit 1; }
 
 .PHONY: scan
@@ -219,6 +220,13 @@ $(VIEWS)/ldc_fast.lib: $(BUILD)/views.key
 views: $(VIEWS)/ldc_slow.lib $(VIEWS)/ldc_fast.lib $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/
 
+# Scan shift through every chain, on the stitched netlist, then the same
+# record against broken chain lists that must fail
+.PHONY: scan-shift
+scan-shift: $(BUILD)/4_2_scan.odb
+	NETLIST=$(BUILD)/4_2_scan.v CHAINS=$(REPORTS)/scan_chains.txt BUILD=build/scan/stitched \
+	  tests/scan/run.sh 2>&1 | tee $(REPORTS)/scan_shift.txt
+
 # Floorplan and scan targets, then a broken case that the check must reject
 FLOORPLAN_CASE = tests/cases/floorplan/broken_floorplan.tcl
 CHECK_ENV = ODB=$(PLACED) SYNTH_STAT=$(REPORTS)/synth_stat.txt
@@ -266,7 +274,7 @@ CI_BUILD = build/ci/$(DESIGN_TOP)
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0 PLACE_REPAIR=0 \
-	  EARLY_OUT=build/signoff/$(DESIGN_TOP).ci-early early check-floorplan
+	  EARLY_OUT=build/signoff/$(DESIGN_TOP).ci-early early check-floorplan scan-shift
 
 # Function: the sign-off's design, bench, coverage and mutant checks
 .PHONY: function

@@ -30,6 +30,10 @@ reads the checkpoint of the stage before it and writes its own under
      - ``flow/global_place.tcl``
      - ``4_1_global.odb``
      - port buffers, timing-driven global placement
+   * - scan
+     - ``flow/scan_stitch.tcl``
+     - ``4_2_scan.odb``
+     - scan chains stitched by location
    * - place
      - ``flow/place.tcl``
      - ``4_place.odb``
@@ -196,8 +200,8 @@ After the pins, ``flow/scan_swap.tcl`` replaces each ``DFFHQNx*`` by the
 ``SDFHx*`` of the same drive and Vt, under the same name, with SE on
 ``scan_en``. Both cells have only the inverting output, so the function is
 unchanged while ``scan_en`` is low. SI stays open until the chains are
-stitched after placement. The reset-synchronizer flops have no scan twin and
-stay as they are.
+stitched after global placement (see Scan chains). The reset-synchronizer
+flops have no scan twin and stay as they are.
 
 ``scan_en`` then reaches about 35,000 SE pins. A net of that size makes every
 timing update of the placer and the repair slow, so the script splits it at
@@ -271,6 +275,152 @@ changes only between modes and shift runs at 100 MHz. Sign-off holds it by
 case analysis in each mode instead. ``scan_mode`` keeps its value and is only
 released while the port buffers go in.
 
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitches the chains between global placement and
+legalization. Every cell has a location by then, so a chain can follow the
+placement, and the repair and legalization that come next treat the scan
+wires like any other.
+
+The script first traces the clock of each scan flop back through buffers and
+clock gates to its port, and stops on any other cell on the way or on a port
+other than ``core_clk`` and ``ring_clk``. Each domain gets a share of the 40
+chains in proportion to its flops, with at least enough chains to keep each
+within the specification's 1,000 flops. The flops of a domain are then split
+into regions by cutting the longer side of their bounding box again and
+again, each cut placed so that the two sides hold flops in the ratio of their
+chains, so the regions are compact and equal in count. Chains are numbered
+from west to east, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+Inside its region a chain runs in columns of equal count, up one column and
+down the next. For n flops spread evenly over a region w wide and h high,
+such a tour costs about h for each column plus a third of the column width
+for each flop, which is shortest at about sqrt(n w / 3 h) columns. We take
+the nearest even number, so that both ends of the chain lie at the bottom of
+its region, on the side of the scan pins.
+
+A synchronizer's first stage (``first_stage`` in ``ldc_sync``) is moved to
+sit straight ahead of its own second stage, found as the scan flop whose D it
+feeds through the reset gate. In shift it then drives only that flop, and it
+can never end a chain. The script stops with an error if a chain holds more
+than 1,000 flops, mixes two domains or ends on a first stage.
+
+``buffer_ports`` gave the scan inputs no buffer, since they had no load at
+the time, so the script adds one at each pin, of the type that the scan
+outputs got. The last QN of a chain drives the existing ``scan_out`` buffer,
+and the tie cell that held the outputs low is removed once it drives nothing
+else. The chains are written to ``reports/scan_chains.txt``, one line per
+chain with its flops from ``scan_in`` to ``scan_out``, named as in the
+database without escapes:
+
+.. code-block:: text
+
+   # chain domain scan_in scan_out length, then the flops from scan_in to scan_out
+   17 ring_clk scan_in[17] scan_out[17] 669 u_config.pending_global[1]$_DFF_P_ ...
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh`` simulates a netlist in shift mode with Icarus Verilog
+and holds it to a chain file. The netlist comes in ``NETLIST`` (from
+``write_verilog``, without taps and fill), the chain file in ``CHAINS``, and
+the work goes to ``BUILD`` (``build/scan`` by default):
+
+.. code-block:: text
+
+   NETLIST=build/ldc/4_2_scan.v CHAINS=build/ldc/reports/scan_chains.txt tests/scan/run.sh
+
+Combinational cells use the kit's Verilog models, which exist for RVT only,
+so the script copies them under the LVT and SLVT names. The sequential cells
+(SDFH, DFFASRHQN and ICG) take the small models in ``tests/scan/cells.sv``
+instead. The clock buffers and gates have no delay in this simulation, so a
+flop behind a gate would see its neighbour change on the same edge, and the
+models therefore change QN 20 ps after the edge.
+
+The testbench holds ``scan_en`` and ``scan_mode`` at 1, the resets released
+and every functional input at 0, and runs both clocks at 100 MHz. Each cycle
+it shifts a random bit into every ``scan_in``, for 64 cycles more than the
+longest chain. It records the inputs and ``scan_out`` of every cycle and, over
+the last 32 cycles, the QN of every scan flop. ``tests/scan/check.tcl`` then
+holds the chain file to that record. Every SDFH inverts, so after clock edge
+k the flop at position p of a chain holds the bit shifted in at edge
+k - p + 1, inverted when p is odd, and ``scan_out`` shows the same for p equal
+to the chain's length. A wrong or unknown bit fails its chain, and a scan flop
+that the file leaves out or lists twice fails the run. The script prints one
+line per chain and ends with ``SCAN PASS`` or ``SCAN FAIL``, and it exits
+non-zero on a failure, a missing file or a missing tool.
+
+The record does not depend on the chain file, so the same simulation also
+checks the broken chain files made by the scripts in ``tests/cases/scan``.
+``swapped_flops.tcl`` swaps two neighbouring flops of chain 5, which only the
+flop record shows, and ``moved_flop.tcl`` moves the last flop of chain 1 to
+the end of chain 2, so that both lengths are off by one. Each must fail with
+the lines that it announces (``# expect:``), or the run fails.
+
+Results on the globally placed database of the full RTL with 40 scan ports
+and 34,435 scan flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - chains
+     - 38 on ``core_clk`` of 870 or 871 flops, 2 on ``ring_clk`` of 668 and
+       670
+   * - mean distance from flop to flop
+     - 1.31 um (``core_clk``), 1.36 um (``ring_clk``)
+   * - synchronizer first stages
+     - 6, each straight ahead of its second stage
+   * - stitching
+     - 30 to 33 s
+   * - floorplan check after the place stage
+     - 9 passed, 0 failed, and the broken case 7 of 7 faults caught
+   * - shift simulation, stitched netlist
+     - 40 of 40 chains pass over 935 cycles, both broken chain files caught,
+       3.7 min (compile 18 s, simulation 182 s)
+   * - shift simulation, placed netlist
+     - 40 of 40 chains pass, both broken chain files caught, 4.1 min
+       (compile 31 s, simulation 190 s)
+   * - shift simulation, placed netlist with one SI left open
+     - that chain fails with 65 unknown ``scan_out`` bits and 21,504 unknown
+       flop samples, and the run fails
+
+The place stage on the same global placement, without and with the chains
+(at 2 and 3 threads, and the stitched run gave the same figures at 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - without chains
+     - with chains
+   * - setup at SS, WNS
+     - +0.8 ps
+     - -0.6 ps
+   * - slew repair
+     - 38 nets, 76 buffers
+     - 90 nets, 196 buffers
+   * - wire length (HPWL) after legalization
+     - 821,758 um
+     - 881,110 um
+
+The chains add about 7% of wire. Of the 119 repair buffers that end up on the
+chains, none lies between two flops. They all sit on the wires between the
+scan pins, which stand within 6 um of each other on the south edge, and the
+regions, the farthest of which lie at the north corners of the core. The
+worst path after placement starts at ``u_mesh.fetch_layer[0]``, whose QN
+also drives the next SI (0.57 of its 7.9 fF). The build before the root-gate
+register placed at +6.3 ps without the chains and +3.5 ps with them.
+
+``scan_swap.tcl`` gives each ``scan_en`` tree buffer and its output net the
+same name, which Verilog does not allow, so these netlists had the nets
+renamed before the simulation. The shift simulation has not been run on a
+netlist after the clock tree or routing.
+
 Constraints
 -----------
 
@@ -340,7 +490,7 @@ the synchronizers release each reset on a clock edge as before.
 The flow reads the functional constraints at every stage and stops on any
 warning while reading them, such as a name that matches nothing, and on any
 unconstrained or unclocked item that ``check_setup`` finds. Open scan-in pins
-are the one exception, until the chains are stitched.
+are the one exception, until the chains are stitched after global placement.
 
 Checks
 ------
@@ -367,13 +517,18 @@ to the floorplan and scan targets:
 * every pin on its edge and at most on M7,
 * supply straps on M8 and M9 and no signal wire above M7,
 * every flop but the reset synchronizers' a scan flop, whose SE, like that of
-  every clock gate, comes from ``scan_en`` through buffers only.
+  every clock gate, comes from ``scan_en`` through buffers only,
+* every scan flop on exactly one chain, traced from a ``scan_out`` port back
+  through buffers to its own ``scan_in`` port, with at most 1,000 flops and
+  one clock domain a chain, and no chain ending on a synchronizer's first
+  stage.
 
 It ends with a line of passed and failed counts and exits non-zero on a
 failure. ``tests/cases/floorplan/broken_floorplan.tcl`` breaks a placed design
-in five ways (a bank turned towards the core edge, a mesh SRAM rotated, an AXI
-pin on the west edge, a flop inside a bank's halo and a scan flop cut off from
-``scan_en``). ``make check-floorplan`` runs the check on it as well, and that
+in seven ways (a bank turned towards the core edge, a mesh SRAM rotated, an
+AXI pin on the west edge, a flop inside a bank's halo, a scan flop cut off
+from ``scan_en``, the last flop of one chain fed from the last flop of
+another, and a chain cut short after a first stage). ``make check-floorplan`` runs the check on it as well, and that
 run passes only when each announced fault is reported.
 
 Results
@@ -507,5 +662,4 @@ Run times, on this machine at ``NUM_CORES`` 4:
        legalization 1.7, early run 5.1, floorplan check 0.5
 
 Not run yet: the clock tree, hold at the fast corner, routing, the shift
-mode's slack, IR drop and every check of the full sign-off run. The scan
-chains are not stitched.
+mode's slack, IR drop and every check of the full sign-off run.

@@ -68,7 +68,7 @@ Ports
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
      -
-     - scan chains; ``scan_out`` is low until scan is inserted
+     - scan chains, 40 of them, stitched after placement (see the flow document)
 
 Every output except ``scan_out`` comes straight from a flip-flop, gated by the
 reset of its clock domain. While ``core_rst_n`` is low, ``m_axi_arvalid``,

@@ -363,6 +363,150 @@ if {$scan_flops == 0} {
 }
 result "scan: $scan_flops scan flops and $gates clock gates on scan_en, $other_flops reset-synchronizer flops" $faults
 
+# Scan chains
+# Each chain is traced back from its scan_out port, through buffers and from
+# each SI to the QN that drives it, to a scan_in port. Every scan flop must be
+# on exactly one chain, and every chain in one clock domain.
+set max_chain 1000
+
+proc clock_domain {net} {
+  global domain_of_net
+  set start [$net getName]
+  if {[dict exists $domain_of_net $start]} {
+    return [dict get $domain_of_net $start]
+  }
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock of [path $inst] passes $master"
+    }
+  }
+  set domain [[lindex [$net getBTerms] 0] getName]
+  dict set domain_of_net $start $domain
+  return $domain
+}
+
+set domain_of_net {}
+set faults {}
+set on_chain {}
+set chain_start {}
+set lengths {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match {scan_out\[*\]} $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set flops {}
+  set start ""
+  while {$start eq ""} {
+    if {$net eq "NULL"} {
+      set start "an open pin"
+      break
+    }
+    foreach other [$net getBTerms] {
+      if {[$other getIoType] eq "INPUT"} {
+        set start [$other getName]
+      }
+    }
+    if {$start ne ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set start "net [$net getName] without a driver"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[dict exists $on_chain $inst] && $port in [dict get $on_chain $inst]} {
+        set start "a loop at [path $inst]"
+        break
+      }
+      lappend flops $inst
+      dict lappend on_chain $inst $port
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set start "[path $inst] ($master)"
+    }
+  }
+
+  if {![string match {scan_in\[*\]} $start]} {
+    lappend faults "$port traces back to $start, not to a scan_in port"
+  } elseif {[dict exists $chain_start $start]} {
+    lappend faults "$start starts the chains of [dict get $chain_start $start] and $port"
+  } else {
+    dict set chain_start $start $port
+  }
+  if {[llength $flops] == 0} {
+    lappend faults "$port carries no scan flop"
+    continue
+  }
+  lappend lengths [llength $flops]
+  if {[llength $flops] > $max_chain} {
+    lappend faults "the chain of $port holds [llength $flops] flops, more than $max_chain"
+  }
+  if {[regexp {(^|\.)first_stage(\[\d+\])?(\$|$)} [path [lindex $flops 0]]]} {
+    lappend faults "the chain of $port ends on the synchronizer first stage [path [lindex $flops 0]]"
+  }
+  set domains {}
+  foreach inst $flops {
+    if {[catch {clock_domain [[$inst findITerm CLK] getNet]} domain]} {
+      lappend faults $domain
+    } else {
+      dict set domains $domain 1
+    }
+  }
+  if {[dict size $domains] > 1} {
+    lappend faults "the chain of $port mixes [join [dict keys $domains] { and }]"
+  }
+}
+set orphans {}
+set shared {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $on_chain $inst]} {
+    lappend orphans [path $inst]
+  } elseif {[llength [dict get $on_chain $inst]] > 1} {
+    dict lappend shared [join [dict get $on_chain $inst] { and }] [path $inst]
+  }
+}
+dict for {ports members} $shared {
+  lappend faults "[llength $members] scan flops are on the chains of $ports, such as [lindex $members 0]"
+}
+if {[llength $orphans]} {
+  lappend faults "[llength $orphans] scan flops are on no chain, such as [lindex $orphans 0]"
+}
+if {[llength $lengths] == 0} {
+  set lengths 0
+}
+result "scan chains: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]\
+flops from scan_in to scan_out, at most $max_chain, one clock domain each, none ending on a first stage" $faults
+
 # A broken case passes when each fault that it announces was found
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   set case [open $::env(CASE)]

@@ -5,6 +5,8 @@
 # expect: is not on the north edge
 # expect: lies in the halo of
 # expect: does not take scan_en
+# expect: scan flops are on the chains of
+# expect: ends on the synchronizer first stage
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,3 +49,65 @@ $flop setLocation [expr {[[$bank getBBox] xMax] + round(0.5 * $dbu)}] [[$bank ge
 
 # A scan flop cut off from scan_en
 [[first_instance SDFH*] findITerm SE] disconnect
+
+# The scan flop that drives a scan_out port, behind the port buffer
+proc chain_end {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while 1 {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The last flop of one chain takes its scan input from the last of another,
+# both at the east end, away from the synchronizers in the south-west
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
+set last [chain_end "scan_out\[[expr {$ports - 1}]\]"]
+[$last findITerm SI] disconnect
+[$last findITerm SI] connect [[[chain_end "scan_out\[[expr {$ports - 2}]\]"] findITerm QN] getNet]
+
+# A chain cut short after a synchronizer's first stage. Its scan_out buffer
+# is found by following the chain from that flop, through any buffer on it.
+set first_stage ""
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match *.first_stage* [$inst getName]]} {
+    set first_stage $inst
+    break
+  }
+}
+set net [[$first_stage findITerm QN] getNet]
+set port_buffer ""
+while {$port_buffer eq ""} {
+  set next ""
+  set buffered ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      set next [[$inst findITerm QN] getNet]
+    } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {[llength [$out getBTerms]]} {
+        set port_buffer $inst
+      } elseif {[llength [$out getITerms]] == 2} {
+        set buffered $out
+      }
+    }
+  }
+  if {$next eq ""} {
+    set next $buffered
+  }
+  if {$port_buffer eq "" && $next eq ""} {
+    error "the chain through [$first_stage getName] cannot be followed"
+  }
+  set net $next
+}
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect [[$first_stage findITerm QN] getNet]
