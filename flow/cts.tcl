@@ -110,7 +110,6 @@ read_constraints $::env(FUNC_SDC)
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
@@ -123,7 +122,6 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns

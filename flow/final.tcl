@@ -17,7 +17,6 @@ read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -34,7 +34,6 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
