@@ -261,6 +261,16 @@ $(BUILD)/ldc_place.png: $(BUILD)/image.key
 .PHONY: image
 image: $(BUILD)/ldc_place.png
 
+$(BUILD)/image_route.key: $(BUILD)/6_final.odb FORCE
+	$(call write_key,flow/image.tcl $(BUILD)/6_final.odb,'$(OPENROAD_VERSION)')
+
+$(BUILD)/ldc_route.png: $(BUILD)/image_route.key
+	ODB_IN=$(BUILD)/6_final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > $(LOGS)/image_route.log 2>&1 || { tail -30 $(LOGS)/image_route.log; exit 1; }
+
+.PHONY: image-route
+image-route: $(BUILD)/ldc_route.png
+
 # Constraints and taps held to the specification's limits before routing
 .PHONY: early
 early: $(PLACED)

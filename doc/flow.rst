@@ -38,13 +38,30 @@ reads the checkpoint of the stage before it and writes its own under
      - ``flow/place.tcl``
      - ``4_place.odb``
      - electrical and setup repair, legalization
+   * - cts
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+     - clock tree, SRAM clocks, setup and hold repair at both corners
+   * - grt
+     - ``flow/global_route.tcl``
+     - ``5_1_grt.odb``
+     - global routing, repair on routed estimates, decap and filler
+   * - route
+     - ``flow/detail_route.tcl``
+     - ``5_2_route.odb``
+     - detailed routing, antenna check
+   * - final
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - final database and netlist, OpenRCX parasitics, GDS
+   * - views
+     - ``flow/views.tcl``
+     - ``views/``
+     - Liberty models at SS and FF, LEF abstract, SDC, one corner a session
    * - reports
      - ``flow/report.tcl``
      - ``reports/``
      - slow-corner timing, the worst paths by unit, cells and Vt mix
-
-Routing and the clock tree follow the same pattern and are not written yet.
-Nothing in these stages fixes a wire or a layer that they will need.
 
 Running the flow
 ----------------
@@ -52,7 +69,7 @@ Running the flow
 ``make place`` runs every stage up to placement, ``make reports`` and
 ``make image`` (a PNG of the placed design) follow it, and ``make ci-flow``
 adds the checks that CI runs. Settings live in ``flow/config.mk``, grouped by
-stage. ``NUM_CORES`` (4 by default) is the thread count of every OpenROAD
+stage. ``NUM_CORES`` (8 by default) is the thread count of every OpenROAD
 step. Placement results repeat only at a fixed thread count, so figures are
 compared at the same value.
 
@@ -420,6 +437,58 @@ register placed at +6.3 ps without the chains and +3.5 ps with them.
 same name, which Verilog does not allow, so these netlists had the nets
 renamed before the simulation. The shift simulation has not been run on a
 netlist after the clock tree or routing.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south edge and reaches the root gate, which the
+flow moves to the centre of the core before the tree is built, together
+with ``root_open``, the register that drives its enable. The tree builder
+then makes three trees: the always-on branch from the pin (reset
+synchronizer, frame control, the handshake side of the configuration and
+the root gate), the main tree below the root gate, and a small tree below
+each leaf clock gate. It balances the always-on registers against the
+gated ones with delay buffers, so the whole core sees the edge at about
+600 ps at SS and 380 ps at FF. The clock gates are swapped from RVT to LVT
+first, since every gated register's clock passes one.
+
+Two things follow from the root gate sitting at the root. Its enable is
+launched by a register that sees the clock at the leaves, some 450 ps after
+the gate does, so nothing may lie between that register and the gate. The
+first tree, with the enable computed through the reset's buffer tree,
+missed by 243 ps, and the RTL now registers the enable (the record is in
+``runs/cts_root_gate.rst``). Also, the always-on branch costs standby power
+in proportion to its delay buffers, which the standby figure includes.
+
+The SRAM clock pins are taken off the net before the tree, since the
+builder would give the ten macros a tree of their own. Afterwards each
+macro is clocked through a BUFx12 at its pin from the tree node three
+cells above the register behind its first address bit. The macro then
+sees the edge slightly before its input registers, which covers its 50 ps
+hold on all 2,700 inputs without hold buffers and gives the read path the
+same time back. Clock wires are estimated on M5 (``set_wire_rc -clock
+-layer M5``) rather than at the platform's average, which matches the
+layers the clock nets take.
+
+Once the tree is built the stage sets ``::clock_tree_built``, reads the
+constraints again so that the port budgets take the registers' mean
+arrival, and repairs setup and then hold at both corners, SS and FF, with
+a 10 ps hold margin. ``scan_en`` stays free in the flow, so the shift paths
+from each QN to the next SI get their hold repair here too.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7. Global routing uses the platform's
+0.25 layer adjustment above M2 and 0.45 on M2, which carries the pin
+access beside the M1 and M2 rails. Repair then runs again on the routed
+estimates, placement is legalized and routing updated incrementally.
+ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs and
+finds nothing to repair. Decap and filler cells (RVT, so that they stay out
+of the SLVT count) go in before detailed routing, so that the router sees
+them. The final stage writes the database, DEF and netlist before OpenRCX
+extraction, which drops the router's patches, and ``flow/gds.py`` streams
+the DEF through the platform's layer map with the cells' own layouts.
 
 Constraints
 -----------

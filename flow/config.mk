@@ -67,7 +67,7 @@ PLACE_REPAIR ?= 1
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
-HOLD_MARGIN_PS = 10
+HOLD_MARGIN_PS = 5
 
 # Global routing
 # Stock adjustment above M2. M2 carries the cell pins' access and the rails

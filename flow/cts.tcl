@@ -116,7 +116,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

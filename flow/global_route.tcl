@@ -19,7 +19,7 @@ report_worst_slack -min
 # Repair on routed estimates
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt

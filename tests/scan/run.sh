@@ -4,7 +4,7 @@
 # tests/cases/scan, each of which must fail
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${BUILD:-$root/build/scan}
+work=$(realpath -m "${BUILD:-$root/build/scan}")
 limit=${SCAN_TIMEOUT:-1800}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
