@@ -476,6 +476,19 @@ arrival, and repairs setup and then hold at both corners, SS and FF, with
 a 10 ps hold margin. ``scan_en`` stays free in the flow, so the shift paths
 from each QN to the next SI get their hold repair here too.
 
+The tree leaves hold misses that ``repair_timing`` does not mend. The
+registers behind the leaf gates and those hung straight on the main tree
+are balanced at SS, but at FF the ungated ones arrive up to 130 ps later,
+and a scan shift path from an early register into a late one then misses
+hold by as much. ``repair_timing -hold`` buffers the driver's net, and
+where that net also feeds critical logic it gives up: after 19,549 hold
+buffers about 6,000 endpoints still failed, down to -104 ps. The global
+route stage therefore ends its repair with ``repair_hold_at_pins``
+(``flow/hold_fix.tcl``), which puts HB1xp67 delay cells right in front of
+each failing pin, one for every 20 ps of the miss, and times again. On the
+clock-tree database this closed every hold path in four rounds with 10,444
+cells and no change in setup slack.
+
 Routing
 -------
 

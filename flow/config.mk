@@ -80,3 +80,8 @@ FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx
 # Final views
 PHYSICAL_CELLS = TAPCELL* DECAP* FILLER*
 PYTHON_EXE ?= python3
+
+# Hold repair at pins: a delay cell per 20 ps of the miss at FF. The HB
+# delay cells are barred from every other use by the *xp* pattern above.
+HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_R
+HOLD_DELAY_STEP_PS = 20

@@ -1,11 +1,15 @@
 # Global routing, repair against routed wire estimates, and filler
 set ::flow_corners 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/hold_fix.tcl
 read_db $::env(ODB_IN)
 stage_setup
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
+# The scan inputs shift at 100 MHz, so their setup paths are left to the
+# shift mode's timing
+set_false_path -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
@@ -19,7 +23,7 @@ report_worst_slack -min
 # Repair on routed estimates
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+repair_hold_at_pins -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
