@@ -154,7 +154,7 @@ GRT_INPUTS = flow/global_route.tcl flow/hold_fix.tcl flow/common.tcl $(FUNC_SDC)
 
 $(BUILD)/grt.key: $(BUILD)/5_cts.odb FORCE
 	$(call write_key,$(GRT_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(DONT_USE)' $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELL) $(HOLD_DELAY_STEP_PS) \
-	  $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) '$(FILL_CELLS)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.key
 	ODB_IN=$(BUILD)/5_cts.odb ODB=$@ $(OPENROAD) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
@@ -167,7 +167,7 @@ grt: $(BUILD)/5_1_grt.odb
 ROUTE_INPUTS = flow/detail_route.tcl flow/common.tcl $(BUILD)/5_1_grt.odb $(OPENROAD_LIBRARIES)
 
 $(BUILD)/route.key: $(BUILD)/5_1_grt.odb FORCE
-	$(call write_key,$(ROUTE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call write_key,$(ROUTE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(FILL_CELLS)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.key
 	ODB_IN=$(BUILD)/5_1_grt.odb ODB=$@ $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
@@ -226,6 +226,77 @@ views: $(VIEWS)/ldc_slow.lib $(VIEWS)/ldc_fast.lib $(BUILD)/6_final.gds
 scan-shift: $(BUILD)/4_2_scan.odb
 	NETLIST=$(BUILD)/4_2_scan.v CHAINS=$(REPORTS)/scan_chains.txt BUILD=build/scan/stitched \
 	  tests/scan/run.sh 2>&1 | tee $(REPORTS)/scan_shift.txt
+
+# Own measurements of the targets that the sign-off command does not take:
+# standby power ratio, SLVT share, utilization, clock skew and insertion.
+# Each is then run on a bad input, which must fail.
+MEASURE_ODB ?= $(BUILD)/6_final.odb
+MEASURE_NETLIST ?= $(BUILD)/6_final.v
+MEASURE_SPEF ?= $(BUILD)/6_final.spef
+CTS_ODB ?= $(BUILD)/5_cts.odb
+MEASURE = $(BUILD)/measure
+
+.PHONY: measure standby-power vt-mix utilization clock-tree clock-tree-cts
+measure: standby-power vt-mix utilization clock-tree
+
+standby-power: $(MEASURE_ODB) $(MEASURE_NETLIST) $(MEASURE_SPEF)
+	@mkdir -p $(REPORTS)
+	ODB=$(MEASURE_ODB) NETLIST=$(MEASURE_NETLIST) SPEF=$(MEASURE_SPEF) WORK=$(MEASURE)/power \
+	  tests/power/run.sh 2>&1 | tee $(REPORTS)/standby_power.txt
+	! CASE=tests/cases/power/workload_as_standby.sh ODB=$(MEASURE_ODB) NETLIST=$(MEASURE_NETLIST) \
+	  SPEF=$(MEASURE_SPEF) WORK=$(MEASURE)/power tests/power/run.sh 2>&1 | tee $(REPORTS)/standby_power_case.txt
+	grep -q '^FAIL standby power ratio' $(REPORTS)/standby_power_case.txt
+
+vt-mix: $(MEASURE_ODB)
+	@mkdir -p $(REPORTS)
+	ODB=$< $(OPENROAD) tests/physical/vt_mix.tcl 2>&1 | tee $(REPORTS)/vt_mix.txt
+	! CASE=tests/cases/physical/slvt_swap.tcl ODB=$< $(OPENROAD) tests/physical/vt_mix.tcl 2>&1 \
+	  | tee $(REPORTS)/vt_mix_case.txt
+	grep -q '^FAIL SLVT share' $(REPORTS)/vt_mix_case.txt
+
+utilization: $(BUILD)/1_synth.v $(MEASURE_ODB)
+	@mkdir -p $(REPORTS)
+	SYNTH_NETLIST=$(BUILD)/1_synth.v ODB=$(MEASURE_ODB) $(OPENROAD) tests/physical/utilization.tcl 2>&1 \
+	  | tee $(REPORTS)/utilization.txt
+	! CASE=tests/cases/physical/shrunk_core.tcl SYNTH_NETLIST=$(BUILD)/1_synth.v ODB=$(MEASURE_ODB) \
+	  $(OPENROAD) tests/physical/utilization.tcl 2>&1 | tee $(REPORTS)/utilization_case.txt
+	grep -q '^FAIL utilization' $(REPORTS)/utilization_case.txt
+
+# Both corners run even when the first fails, and the step fails after them
+define clock_tree_steps
+	@mkdir -p $(REPORTS)
+	status=0; \
+	ODB=$(1) SPEF=$(2) CORNER=slow $(OPENROAD) tests/physical/clock_tree.tcl 2>&1 \
+	  | tee $(REPORTS)/clock_tree_$(3)_slow.txt || status=1; \
+	ODB=$(1) SPEF=$(2) CORNER=fast $(OPENROAD) tests/physical/clock_tree.tcl 2>&1 \
+	  | tee $(REPORTS)/clock_tree_$(3)_fast.txt || status=1; \
+	exit $$status
+	! CASE=tests/cases/physical/missed_clock_sink.tcl ODB=$(1) SPEF=$(2) CORNER=slow \
+	  $(OPENROAD) tests/physical/clock_tree.tcl 2>&1 | tee $(REPORTS)/clock_tree_$(3)_case.txt
+	grep -q '^FAIL clock skew' $(REPORTS)/clock_tree_$(3)_case.txt
+endef
+
+clock-tree: $(MEASURE_ODB) $(MEASURE_SPEF)
+	$(call clock_tree_steps,$(MEASURE_ODB),$(MEASURE_SPEF),final)
+
+clock-tree-cts: $(CTS_ODB)
+	$(call clock_tree_steps,$(CTS_ODB),,cts)
+
+# Scan shift on the final netlist
+.PHONY: scan-shift-final
+scan-shift-final: $(BUILD)/6_final.odb
+	NETLIST=$(BUILD)/6_final.v CHAINS=$(REPORTS)/scan_chains.txt BUILD=build/scan/final \
+	  tests/scan/run.sh 2>&1 | tee $(REPORTS)/scan_shift_final.txt
+
+# Whole sign-off run on the routed block with its figures recorded in
+# runs/signoff.csv, then the project's own checks. Every step runs, and the
+# target fails if any did.
+.PHONY: signoff
+signoff: final views image-route
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --record -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k xstate scan-shift-final measure || status=1; \
+	exit $$status
 
 # Floorplan and scan targets, then a broken case that the check must reject
 FLOORPLAN_CASE = tests/cases/floorplan/broken_floorplan.tcl

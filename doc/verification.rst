@@ -576,3 +576,246 @@ Limits of the bench
 * The underflow target is judged from the figure. The ``workload`` run
   itself passes on correct pixels, so that a performance shortfall does not
   hide functional results.
+
+Targets measured by our own scripts
+-----------------------------------
+
+The sign-off command does not measure the standby power, the Vt mix, the
+starting utilization or the clock tree, so we measure them with short
+scripts of our own. Each prints its figures and a PASS or FAIL line against
+its target, and exits non-zero on a miss. A missing file, tool or report
+line is a failure as well. The same make step then runs each script once
+more on a bad input from ``tests/cases/power`` or ``tests/cases/physical``,
+and that run must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 14 26
+
+   * - script
+     - figure
+     - target
+     - bad input
+   * - ``tests/power/run.sh``
+     - standard-cell power in standby over that of the workload, typical
+       corner
+     - at most 15%
+     - ``workload_as_standby.sh``: the workload's activity taken as standby
+   * - ``tests/physical/vt_mix.tcl``
+     - SLVT cells over all standard cells, by count, with the LVT and RVT
+       shares
+     - at most 32%
+     - ``slvt_swap.tcl``: LVT cells swapped to their SLVT twins until over
+       40% are SLVT
+   * - ``tests/physical/utilization.tcl``
+     - starting utilization, and the final one for information
+     - 50% to 52%
+     - ``shrunk_core.tcl``: the core cut by 20 um each way
+   * - ``tests/physical/clock_tree.tcl``
+     - clock arrival (least, greatest, mean) and skew at register and macro
+       clock pins, by clock and branch, at the slow or the fast corner
+     - skew at most 10% of the period over the registers of each branch
+     - ``missed_clock_sink.tcl``: one main-tree register moved onto the
+       clock port's own net, as if the tree had missed it
+
+Standby power
+~~~~~~~~~~~~~
+
+The ratio comes from two runs of the testbench on the final netlist. The
+``standby`` run is measured from ``standby_start_ns`` to ``standby_end_ns``,
+which is 12,000 cycles with the root gate closed. The ``workload`` run is
+measured from ``active_start_ns`` for 30 us, which is the first 8 of its 24
+lines of active video. Recording the activity slows the simulation about
+tenfold, and the whole window would take the script past half an hour. On
+the placed database the 30 us window gave 0.2% less workload power than the
+whole one (``WORKLOAD_SPAN_NS=0`` measures the whole).
+
+The script works in five steps:
+
+#. ``liberty_cells.py`` writes a zero-delay Verilog model of every cell from
+   the functions in the typical libraries. A clock gate is a latch that is
+   open while ``CLK`` is low, ANDed with ``CLK``. Taps and other cells
+   without pins become empty modules.
+#. ``sim_netlist.py`` copies the netlist and renames each net that shares
+   its name with an instance, which Verilator rejects. Instance names stay.
+#. Verilator builds the bench with that netlist and ``tests/models``, every
+   register starting at zero. ``activity.cpp`` takes each run in two
+   passes, with the two runs side by side. The first pass must end in
+   ``BENCH PASS`` and gives the window from the bench's figures. The second
+   records the activity of every net of the netlist in the window (SAIF)
+   and stops at its end.
+#. ``pin_activity.py`` gives each cell pin and port the activity of its net,
+   under the instance names that OpenSTA uses. Verilator counts every bit
+   from zero at time zero, so a net that is high when the window opens would
+   show one toggle too many. ``activity.cpp`` therefore writes a one-sample
+   file at the opening, and those toggles are subtracted.
+#. ``power.tcl`` reads the database, the typical libraries, the SPEF and
+   each activity file in OpenROAD and reports power. Standard-cell power is
+   the sequential, combinational and clock groups, without the macros. The
+   run fails when fewer than 95% of the connected pins have activity from
+   the file.
+
+Glitches are not counted, since the simulation has no delays. The SRAM
+power rests on a typical-only model and stays out of the ratio. The model
+build takes about 14 minutes and is kept in the work folder until the
+netlist or a source changes. Activity and power are kept the same way, so
+the bad input, which reuses the workload's activity, takes seconds.
+
+Clock tree
+~~~~~~~~~~
+
+The script follows each clock from its port through buffers, inverters and
+clock gates down to the register and macro clock pins. Sinks reached
+through the root gate ``u_root_gate.u_cell`` form the main tree, and the
+other ``core_clk`` sinks the always-on branch. Buffers and inverters with an
+open output
+are dummy loads of the tree builder and are skipped, and any other pin on a
+clock net fails the script. The arrival is the late one at the slow corner
+and the early one at the fast corner, with propagated clocks under the
+functional constraints (derates included). Skew is the greatest arrival
+less the least, and the mean is the insertion delay that the port budgets
+count from.
+
+The requirements set no skew target, so we hold the registers of each
+branch to 10% of the period (83 ps for ``core_clk``, 1 ns for
+``ring_clk``). The SRAMs are clocked a few tree stages ahead of their input
+registers on purpose, so their arrival is shown beside the registers but not
+judged. The whole ``core_clk`` over both branches is shown too, for
+information.
+
+Vt mix and utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+``vt_mix.tcl`` counts every cell that has a signal pin. Macros, taps,
+fillers and decaps are left out, and a cell name without a Vt suffix
+(``_L``, ``_R``, ``_SL``) fails the script.
+
+``utilization.tcl`` takes the design area as ``initialize_floorplan`` does:
+every instance of the synthesized netlist at its LEF size, macros included.
+It divides that by the core of the final database. The side is rounded up
+to whole 2.16 um steps, which costs up to 1.5 points, so the starting
+utilization must lie between 50% and 52%. The final figure counts the
+placed cells, taps and macros.
+
+Running the scripts
+~~~~~~~~~~~~~~~~~~~
+
+The scripts take their inputs from the environment, as the make steps set
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - inputs
+   * - ``tests/power/run.sh``
+     - ``ODB``, ``NETLIST``, ``SPEF`` (or ``PARASITICS=estimate`` on a
+       database without extraction), ``WORK``, and ``SLOW_LIBS``,
+       ``MACRO_LIBS``, ``PLATFORM_DIR``, ``FUNC_SDC`` from the Makefile. The
+       typical libraries are found beside the slow ones.
+   * - ``tests/physical/vt_mix.tcl``
+     - ``ODB``
+   * - ``tests/physical/utilization.tcl``
+     - ``SYNTH_NETLIST``, ``ODB``, and ``DESIGN_TOP``, ``TECH_LEF``,
+       ``CELL_LEFS``, ``MACRO_LEFS`` from the Makefile
+   * - ``tests/physical/clock_tree.tcl``
+     - ``ODB``, ``CORNER`` (``slow`` or ``fast``), ``SPEF`` (empty to
+       estimate from placement), and ``SLOW_LIBS``, ``FAST_LIBS``,
+       ``MACRO_LIBS``, ``FUNC_SDC``, ``PLATFORM_DIR`` from the Makefile
+
+``CASE`` names a bad input, which each script applies after reading its
+database.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The figures below come from the placed database and the one after the clock
+tree, with wire parasitics estimated from placement since neither has been
+extracted. They are figures of development, not of sign-off, and the final
+database replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ``4_place.odb``
+     - ``5_cts.odb``
+     - target
+   * - standard-cell power, standby
+     - 0.415 mW
+     - 0.987 mW
+     -
+   * - standard-cell power, workload (30 us)
+     - 23.78 mW
+     - 44.93 mW
+     -
+   * - standby power ratio
+     - 1.75%
+     - 2.20%
+     - at most 15%
+   * - SLVT, LVT, RVT share
+     - 0.0%, 97.4%, 2.6%
+     - 0.4%, 85.0%, 14.5%
+     - SLVT at most 32%
+   * - starting, final utilization
+     - 51.5%, 56.0%
+     - 51.5%, 59.6%
+     - 50% to 52%
+   * - ``core_clk`` skew, always-on registers (SS, FF)
+     - no tree
+     - 34.9 ps, 31.7 ps
+     - at most 83.3 ps
+   * - ``core_clk`` skew, main-tree registers (SS, FF)
+     - no tree
+     - 153.2 ps, 105.3 ps
+     - at most 83.3 ps
+   * - ``core_clk`` mean arrival, main-tree registers (SS, FF)
+     - no tree
+     - 635.0 ps, 349.2 ps
+     -
+   * - SRAM clock arrival (SS)
+     - no tree
+     - 646.7 to 746.3 ps
+     -
+   * - ``ring_clk`` skew (SS, FF)
+     - no tree
+     - 38.7 ps, 18.5 ps
+     - at most 1,000 ps
+
+Once the tree is built, the clock group takes 0.58 mW of the 0.99 mW in
+standby. Of that, 0.40 mW is the ``core_clk`` tree that reaches the root
+gate and the 65 always-on registers, which spans the core, and 0.10 mW the
+ring clock tree. Leakage is 0.28 mW. In the workload the
+clock group grows from 1.4 mW on the placed database to 16.1 mW, so the
+ratio stays near 2%, far inside the target. The main tree misses the skew
+target by 70 ps at the slow corner. Its earliest registers are in lane 1's
+coordinate stage and its latest in the mesh interpolators. The SRAM clocks
+arrive 12 to 111 ps after the register mean.
+
+Every bad input failed as intended on ``5_cts.odb``: the workload taken as
+standby gave 100.0%, the swapped cells 40.4% SLVT, the shrunk core 59.6%,
+and the missed register 518.0 ps of skew in the always-on branch.
+
+Run times on this shared machine, at four threads at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - minutes
+     - of which
+   * - standby power, ``5_cts.odb``
+     - 28
+     - model build 14, both runs side by side 9, power 5
+   * - each bad input of the standby power
+     - under 0.5
+     - activity and power kept from the run before
+   * - ``vt_mix.tcl``, ``utilization.tcl``
+     - under 0.2 each
+     -
+   * - ``clock_tree.tcl``, each corner
+     - about 1
+     -
