@@ -483,11 +483,13 @@ and a scan shift path from an early register into a late one then misses
 hold by as much. ``repair_timing -hold`` buffers the driver's net, and
 where that net also feeds critical logic it gives up: after 19,549 hold
 buffers about 6,000 endpoints still failed, down to -104 ps. The global
-route stage therefore ends its repair with ``repair_hold_at_pins``
-(``flow/hold_fix.tcl``), which puts HB1xp67 delay cells right in front of
-each failing pin, one for every 20 ps of the miss, and times again. On the
-clock-tree database this closed every hold path in four rounds with 10,444
-cells and no change in setup slack.
+route stage therefore starts with ``repair_hold_at_pins``
+(``flow/hold_fix.tcl``) on placement estimates, which puts HB1xp67 delay
+cells right in front of each failing pin, one for every 20 ps of the miss,
+and times again. On the clock-tree database this closed every hold path in
+four rounds with 10,444 cells and no change in setup slack
+(``runs/cts_hold.rst``). ``repair_timing -hold`` follows on the routed
+estimates for what is left.
 
 Routing
 -------

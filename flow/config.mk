@@ -74,8 +74,10 @@ HOLD_MARGIN_PS = 5
 # beside them, so it is kept lighter.
 ROUTE_ADJUSTMENT = 0.25
 ROUTE_ADJUSTMENT_M2 = 0.45
-FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-             DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each row segment takes the filler of its neighbours' implant, so every
+# flavour is listed
+FILL_CELLS = $(foreach vt,$(VT_LIST),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+               DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Final views
 PHYSICAL_CELLS = TAPCELL* DECAP* FILLER*

@@ -12,6 +12,12 @@ free_scan_enable
 set_false_path -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 
+# Hold misses that the tree's repair left, mended at the failing pins on
+# placement estimates, so that global routing sees the delay cells
+estimate_parasitics -placement
+repair_hold_at_pins -placement
+detailed_placement
+
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -congestion_iterations 100 -verbose
@@ -23,7 +29,7 @@ report_worst_slack -min
 # Repair on routed estimates
 repair_design
 repair_timing -setup -repair_tns 100
-repair_hold_at_pins -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
@@ -31,11 +37,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 # ASAP7's technology LEF has no antenna rules, so this finds nothing and
 # repair has nothing to do. It runs to show that.
 check_antennas -report_file $::env(REPORTS)/antenna_global.rpt
-
-# Decap and filler before detailed routing, so that the router sees them
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
