@@ -125,6 +125,11 @@ counts it. The side is rounded up to a multiple of 2.16 um, which is 8 rows,
 together at the core origin. The die adds a margin of 2.16 um on each side for
 the pins.
 
+The outline was fixed at RTL freeze (commit 474edcd): the synthesized cells
+and macros then came to 51.1% of a 287.28 um core, and ``CORE_SIDE`` holds
+that side, so the die is 291.6 um square (85,030.56 um2) whatever later
+synthesis gives.
+
 For the synthesis of the full RTL (see Results), the numbers are:
 
 .. code-block:: text

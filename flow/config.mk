@@ -38,7 +38,9 @@ TIE_CELLS = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
 # Floorplan
 CORE_UTILIZATION = 52
 CORE_MARGIN = 2.16
-CORE_SIDE ?=
+# The outline is fixed at RTL freeze (commit 474edcd), where 52% starting
+# utilization gave this side: die 291.6 um square, 85,030.56 um2
+CORE_SIDE ?= 287.28
 BANK_CHANNEL = 20
 NORTH_BAND = 45
 MACRO_HALO_X = 2.16

@@ -8,8 +8,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is a run that reached a stage and decided something. Placement
-figures are at the slow corner (SS, 0.63 V, 100 C) with the functional
-constraints, 5% derates and ideal clocks, since no clock tree is built yet.
-Bench figures come from Verilator on the RTL.
+Each row is a run that reached a stage and decided something. Setup
+figures are at the slow corner (SS, 0.63 V, 100 C) and hold figures at the
+fast one (FF), with the functional constraints and 5% derates; placement
+rows have ideal clocks, later rows the built tree with estimated wires.
+Bench figures come from Verilator on the RTL. Flow runs use 8 threads from
+the clock tree on.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +82,54 @@ Bench figures come from Verilator on the RTL.
      - underflow 0 cycles
      -
 
-Records: ``bench_workload_prefetch.rst`` (the underflow fix) and
+   * - clock tree, trial before stitching, enable computed behind the reset tree
+     - working tree before 474edcd
+     - clock tree, before repair
+     - -242.9 (root gate enable)
+     -
+     - -148.2 at FF (SRAM inputs)
+     -
+     -
+     - 134,137
+     -
+   * - clock tree, stitched, 10 ps hold margin
+     - 6fc8357
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -168.3 (a scan input, timed against core_clk)
+     -
+     - 23,170 endpoints failing
+     -
+     -
+     -
+     -
+   * - clock tree, 5 ps hold margin, 40% buffer allowance
+     - f0aa8e2
+     - clock tree
+     - -62.4 (frame_number), -162.7 on a scan input
+     - -380.8
+     - -104.8, 5,973 endpoints failing after 19,549 hold buffers
+     -
+     -
+     - 153,847 before hold repair
+     -
+   * - global route, delay cells at the failing hold pins first
+     - 9e5b5f3
+     - global route and repair
+     - -21.7 after repair and incremental routing
+     - -42.6
+     - +0.55 after 16,244 delay cells and 1,367 hold buffers
+     - 0 (23% of the routing resources used)
+     -
+     -
+     -
+
+RTL freeze: the RTL is frozen at commit 474edcd, the last change to
+``rtl/`` (the registered root gate enable). The outline was fixed there at a
+287.28 um core and a 291.6 um die.
+
+Records: ``cts_root_gate.rst`` (the root gate's enable and the SRAM
+clocks), ``cts_hold.rst`` (hold repair after the tree),
+``bench_workload_prefetch.rst`` (the underflow fix) and
 ``place_scan_enable.rst`` (the scan-enable net). The placed layout is
 ``ldc_place.png``, its summary ``place_summary.txt`` and its worst path
 ``place_worst_path.txt``.

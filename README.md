@@ -10,32 +10,39 @@ ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
 ![Placed layout of ldc](runs/ldc_place.png)
 
-The block is **not signed off**. The RTL, reference model, testbench and the
-flow through placement are in place; clock tree, routing, GDS and the whole
-sign-off run are the next work (see "Open items").
+The block is **not signed off**. The RTL is frozen at commit 474edcd. The
+flow runs from synthesis through scan stitching, the clock tree, global and
+detailed routing to the GDS and the hand-off views; the first whole sign-off
+run on the routed block is the open work (see "Open items" and
+`signoff/pending`).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 | bench `hits`, commit 4dead31 |
-| output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 4dead31 |
-| misaligned layer 0 (limit of the cache geometry) | reported | 951 cycles | bench `workload_offset`, commit 4dead31 |
-| clock | 833 ps at SS, 0.63 V, 100 C | placed WNS +6.0 ps, TNS 0, ideal clocks | `make place`, commit de73511 |
+| throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 | bench `hits`, commit 474edcd |
+| output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 474edcd |
+| misaligned layer 0 (limit of the cache geometry) | reported | 953 cycles | bench `workload_offset`, commit 474edcd |
+| clock | 833 ps at SS, 0.63 V, 100 C | WNS -21.7 ps, TNS -42.6 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 9e5b5f3 |
+| hold | met at FF | +0.55 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 9e5b5f3 |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
-| outline | square, 52% starting utilization | 287.28 um core, 51.5% | `make floorplan`, commit de73511 |
-| routing layers | signals to M7, M8 and M9 power | in the flow settings | |
-| SLVT share | at most 32% | 0.0% after placement (97.4% LVT) | `make reports`, commit de73511 |
+| outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
+| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow | `make grt`, commit 9e5b5f3 |
+| scan | chains of at most 1,000, one domain each | 40 chains: 38 of 870 or 871 on core_clk, 2 of 668 and 670 on ring_clk; shift simulation passes | `make scan-shift`, commit 6fc8357 |
+| SLVT share | at most 32% | not yet measured on the routed block | |
 | static IR drop | at most 3% per rail | not yet measured | |
-| standby power over four-layer power | at most 15% | not yet measured | |
-| cells | about 48,000 (estimate); the sign-off's ceiling is 1.5 x 96,000 | 116,617 at synthesis, 125,337 placed | `make synth`, commit 4dead31 |
+| standby power over four-layer power | at most 15% | not yet measured on the final netlist | |
+| cells | about 48,000 (estimate); the sign-off's ceiling is 1.5 x 96,000 | 116,780 at synthesis; about 170,000 after the tree and hold repair | `signoff --only size`, commit 474edcd |
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check (`.ci/run` calls it): lock, design and bench sign-off checks with coverage and mutants, the four-state reset check, and the flow through global placement with its own checks and `signoff run --early` |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each redoes itself only when the content of its inputs changes |
+| `make ci` | the landing check (`.ci/run` calls it): lock, design and bench sign-off checks with coverage and mutants, the four-state reset check, and the flow through placement with its own checks, the scan shift simulation and `signoff run --early` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages up to the final database, netlist, parasitics and GDS; each redoes itself only when the content of its inputs changes |
+| `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/ldc/views` |
+| `make signoff` | rebuilds every result, runs the whole `signoff run` with `--record`, then the project's own checks |
+| `make measure`, `make scan-shift-final`, `make xstate` | the own checks: standby power ratio, SLVT share, utilization, clock skew and insertion; scan shift on the final netlist; four-state reset check |
 | `make model` | the Murphi models of the slot protocol (needs the Debian package `rumur`) |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make unit` | the unit benches of the lanes, walker, decoders and fill, control, and stream units (outside CI) |
@@ -43,7 +50,8 @@ sign-off run are the next work (see "Open items").
 Tools: the installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. The flow uses Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout as installed, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3.
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3. The
+GDS step needs a Python with the `klayout` module, named by `PYTHON_EXE`.
 
 ## Layout of the repository
 
@@ -60,4 +68,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3.
 
 ## Open items
 
-Each miss is listed in `signoff/pending` with its figure and cause.
+Each miss is listed in `signoff/pending` with its figure and cause. The
+first whole sign-off run on the routed block has not completed yet. The
+main tree's registers spread by 153 ps at SS on the clock-tree database,
+above the 83 ps design goal, and the hold repair that this spread costs
+(about 36,000 buffers and delay cells, mostly on scan shift paths) is the
+largest cost of the current tree; `runs/cts_hold.rst` has the analysis.
