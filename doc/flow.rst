@@ -438,10 +438,10 @@ worst path after placement starts at ``u_mesh.fetch_layer[0]``, whose QN
 also drives the next SI (0.57 of its 7.9 fF). The build before the root-gate
 register placed at +6.3 ps without the chains and +3.5 ps with them.
 
-``scan_swap.tcl`` gives each ``scan_en`` tree buffer and its output net the
-same name, which Verilog does not allow, so these netlists had the nets
-renamed before the simulation. The shift simulation has not been run on a
-netlist after the clock tree or routing.
+The ``scan_en`` tree buffers once shared their output nets' names, which
+Verilog does not allow, so these netlists had the nets renamed before the
+simulation; ``scan_swap.tcl`` now names them apart. The shift simulation has
+not been run on a netlist after the clock tree or routing.
 
 Clock tree
 ----------
@@ -750,5 +750,26 @@ Run times, on this machine at ``NUM_CORES`` 4:
      - synth 2.9, floorplan 1.2, pdn 4.3, plain global placement 3.7,
        legalization 1.7, early run 5.1, floorplan check 0.5
 
-Not run yet: the clock tree, hold at the fast corner, routing, the shift
-mode's slack, IR drop and every check of the full sign-off run.
+From the clock tree on, runs use 8 threads, on a machine shared with other
+jobs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - minutes
+     - of which
+   * - cts
+     - 15
+     - tree, setup and hold repair
+   * - grt
+     - 50
+     - hold cells at pins 16, global route 7, setup and hold repair 27
+
+Detailed routing of the first full pass started at commit c376d14 and had
+not finished when these figures were written. Not run yet: extraction, the
+shift mode's slack, IR drop and every check of the full sign-off run on the
+routed block. The tree builder's ``-balance_levels`` is obsolete in this
+OpenROAD (CTS-0132); a trial with it gave exactly the arrivals of the
+default tree.
