@@ -89,6 +89,11 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # core_clk to ring_clk: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# Scan inputs into the ring_clk chains: bounded by one ring period. The
+# ports are timed against core_clk, but in functional operation they reach
+# the ring registers only through SI, which scan_en leaves unselected.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
+
 # ring_clk to core_clk: bounded by one core period
 set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ring_clk to core_clk: no hold check between unrelated clocks

@@ -132,4 +132,6 @@ clocks), ``cts_hold.rst`` (hold repair after the tree),
 ``bench_workload_prefetch.rst`` (the underflow fix) and
 ``place_scan_enable.rst`` (the scan-enable net). The placed layout is
 ``ldc_place.png``, its summary ``place_summary.txt`` and its worst path
-``place_worst_path.txt``.
+``place_worst_path.txt``. ``ldc_grt.png`` shows the database after global
+routing and its repair (build of commit 9e5b5f3), and
+``grt_summary.txt`` holds lines from that stage's log.

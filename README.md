@@ -8,7 +8,7 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Placed layout of ldc](runs/ldc_place.png)
+![Layout of ldc after global routing (build of commit 9e5b5f3)](runs/ldc_grt.png)
 
 The block is **not signed off**. The RTL is frozen at commit 474edcd. The
 flow runs from synthesis through scan stitching, the clock tree, global and
