@@ -20,6 +20,7 @@ EARLY_OUT ?= build/signoff/$(DESIGN_TOP).early
 
 YOSYS = TMPDIR=/tmp yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 OPENROAD_LIBRARIES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS) \
@@ -167,10 +168,10 @@ grt: $(BUILD)/5_1_grt.odb
 ROUTE_INPUTS = flow/detail_route.tcl flow/common.tcl $(BUILD)/5_1_grt.odb $(OPENROAD_LIBRARIES)
 
 $(BUILD)/route.key: $(BUILD)/5_1_grt.odb FORCE
-	$(call write_key,$(ROUTE_INPUTS),'$(OPENROAD_VERSION)' $(NUM_CORES) '$(FILL_CELLS)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call write_key,$(ROUTE_INPUTS),'$(OPENROAD_VERSION)' $(ROUTE_CORES) '$(FILL_CELLS)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.key
-	ODB_IN=$(BUILD)/5_1_grt.odb ODB=$@ $(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	ODB_IN=$(BUILD)/5_1_grt.odb ODB=$@ $(OPENROAD_ROUTE) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 	  || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
 
 .PHONY: route

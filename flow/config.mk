@@ -5,6 +5,8 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 # Results repeat only at a fixed thread count
 NUM_CORES ?= 8
+# Detailed routing is the one stage that scales with threads; it runs alone
+ROUTE_CORES ?= 14
 
 # Libraries
 VT_LIST = L R SL
