@@ -6,7 +6,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 # Results repeat only at a fixed thread count
 NUM_CORES ?= 8
 # Detailed routing is the one stage that scales with threads; it runs alone
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 12
 
 # Libraries
 VT_LIST = L R SL
