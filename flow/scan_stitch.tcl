@@ -78,6 +78,47 @@ proc clock_domain {net} {
   return $domain
 }
 
+# Whether a flop's output reaches, through logic, a flop, clock gate or
+# macro clocked from the other clock port
+proc crosses_domain {inst} {
+  set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 50000} {
+      error "the fan-out of [path $inst] is too large to trace"
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      set clock_pin [$next findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        set clock_pin [$next findITerm clk]
+      }
+      if {$clock_pin ne "NULL"} {
+        if {[$clock_pin getNet] ne "NULL" && [clock_domain [$clock_pin getNet]] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      foreach out [$next getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Splits a list of {flop x y} into parts of equal size by cutting the
 # longer side of its bounding box, so that each part covers a compact region
 proc split_region {members parts} {
@@ -215,14 +256,31 @@ foreach inst $first_stages {
   }
   set ordered $moved
 }
+utl::report "Synchronizer first stages: [llength $first_stages], $paired of them straight ahead of their second stage"
+
+# Chain ends
+# The last flop of a chain drives its scan_out port in every mode. A flop
+# whose output crosses into the other clock domain, or a synchronizer's first
+# stage, would then reach a port besides its listed crossing, so the last flop
+# that is neither, nor a second stage right behind its first, moves to the end.
+set ends_moved 0
 set ordered [lmap chain $ordered {
   lassign $chain domain order
-  if {[first_stage [lindex $order end]]} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  set at [expr {[llength $order] - 1}]
+  while {$at >= 0 && ([first_stage [lindex $order $at]] || [crosses_domain [lindex $order $at]]
+                      || ($at > 0 && [first_stage [lindex $order [expr {$at - 1}]]]))} {
+    incr at -1
+  }
+  if {$at < 0} {
+    error "a chain on $domain holds no flop that can end it"
+  }
+  if {$at != [llength $order] - 1} {
+    set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
+    incr ends_moved
   }
   list $domain $order
 }]
-utl::report "Synchronizer first stages: [llength $first_stages], $paired of them straight ahead of their second stage"
+utl::report "Chain ends moved off a crossing or a first stage: $ends_moved"
 
 # Stitching
 # Each chain runs from scan_in through its port buffer to the first SI, from
