@@ -67,8 +67,10 @@ Ports
      - scan shift enable, and test mode (reset synchronizers bypassed)
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
-     -
-     - scan chains, 40 of them, stitched after placement (see the flow document)
+     - core / ring
+     - scan chains, 40 of them, stitched after placement (see the flow
+       document): chains 0 to 37 shift on ``core_clk``, 38 and 39 on
+       ``ring_clk``
 
 Every output except ``scan_out`` comes straight from a flip-flop, gated by the
 reset of its clock domain. While ``core_rst_n`` is low, ``m_axi_arvalid``,

@@ -57,12 +57,25 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Test ports
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+# Test ports. Scan chains 0 to 37 shift on core_clk and 38 and 39 on
+# ring_clk, so each chain's ports are timed against its own clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat scan_en scan_mode $core_scan_in]]
 set_input_delay {*}$core_outside -max 330 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 330 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 330 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set ring_scan_inputs [get_ports {scan_in[38] scan_in[39]}]
+set ring_scan_outputs [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$ring_outside -max 330 $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 330 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Resets are asserted asynchronously, into the reset synchronizers and the
 # gates that hold the port handshakes low. They count from their pins, and
@@ -88,11 +101,6 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core_clk to ring_clk: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# Scan inputs into the ring_clk chains: bounded by one ring period. The
-# ports are timed against core_clk, but in functional operation they reach
-# the ring registers only through SI, which scan_en leaves unselected.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
 
 # ring_clk to core_clk: bounded by one core period
 set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

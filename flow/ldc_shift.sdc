@@ -32,14 +32,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Every port has half the shift period on the far side
-set core_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast
-                            pix_ready scan_en scan_mode scan_in*}]
-set core_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_arlen* m_axi_arsize*
-                             m_axi_arburst* m_axi_arcache* m_axi_arprot* m_axi_rready
-                             pix_valid pix_data* pix_sof pix_eol scan_out*}]
-set ring_inputs [get_ports {cfg_in_valid cfg_in_data*}]
-set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
+# Every port has half the shift period on the far side. Scan chains 0 to 37
+# shift on core_clk and 38 and 39 on ring_clk, and each chain's ports are
+# timed against its own clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast
+                                    pix_ready scan_en scan_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_arlen* m_axi_arsize*
+                                     m_axi_arburst* m_axi_arcache* m_axi_arprot* m_axi_rready
+                                     pix_valid pix_data* pix_sof pix_eol} $core_scan_out]]
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data* scan_in[38] scan_in[39]}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data* scan_out[38] scan_out[39]}]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs

@@ -197,6 +197,15 @@ dict for {domain members} $flops {
 }
 set chains [lsort -integer -index 0 $chains]
 
+# The ring_clk chains take the last ports, 38 and 39, which the constraints
+# time against ring_clk
+set chains [concat [lsearch -all -inline -exact -index 1 $chains core_clk] \
+                   [lsearch -all -inline -exact -index 1 $chains ring_clk]]
+set ring_chains [llength [lsearch -all -exact -index 1 $chains ring_clk]]
+if {$ring_chains != 2 || [llength $chains] != 40} {
+  error "the constraints expect 38 core_clk and 2 ring_clk chains, not [expr {[llength $chains] - $ring_chains}] and $ring_chains"
+}
+
 # Order within a region
 # Columns of equal count run up and down in turn. For n flops spread evenly
 # over w by h, about sqrt(n w / 3 h) columns give the shortest such tour. The
