@@ -312,8 +312,11 @@ chains in proportion to its flops, with at least enough chains to keep each
 within the specification's 1,000 flops. The flops of a domain are then split
 into regions by cutting the longer side of their bounding box again and
 again, each cut placed so that the two sides hold flops in the ratio of their
-chains, so the regions are compact and equal in count. Chains are numbered
-from west to east, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+chains, so the regions are compact and equal in count. The 38 ``core_clk``
+chains are numbered from west to east, the two ``ring_clk`` chains come last
+as 38 and 39, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Both
+modes' constraints time ports 38 and 39 against ``ring_clk`` and the rest
+against ``core_clk``, so the script stops if the shares come out otherwise.
 
 Inside its region a chain runs in columns of equal count, up one column and
 down the next. For n flops spread evenly over a region w wide and h high,
@@ -325,8 +328,18 @@ its region, on the side of the scan pins.
 A synchronizer's first stage (``first_stage`` in ``ldc_sync``) is moved to
 sit straight ahead of its own second stage, found as the scan flop whose D it
 feeds through the reset gate. In shift it then drives only that flop, and it
-can never end a chain. The script stops with an error if a chain holds more
-than 1,000 flops, mixes two domains or ends on a first stage.
+can never end a chain.
+
+The last flop of a chain drives its ``scan_out`` port in every mode. A flop
+whose output reaches a register, clock gate or macro of the other clock
+domain through logic is a crossing's source, and at a chain's end it would
+also reach that port, which breaks its crossing scheme. In the first routed
+build both ``ring_clk`` chains ended on such flops (``u_config.ctrl_request``
+and ``u_config.transfer_layer[312]``). The script therefore moves the last
+flop that is neither such a source, nor a first stage, nor a second stage
+right behind its first, to the end of each chain, and reports how many ends
+it moved. It stops with an error if a chain holds more than 1,000 flops,
+mixes two domains or ends on a first stage.
 
 ``buffer_ports`` gave the scan inputs no buffer, since they had no load at
 the time, so the script adds one at each pin, of the type that the scan
@@ -339,7 +352,7 @@ database without escapes:
 .. code-block:: text
 
    # chain domain scan_in scan_out length, then the flops from scan_in to scan_out
-   17 ring_clk scan_in[17] scan_out[17] 669 u_config.pending_global[1]$_DFF_P_ ...
+   38 ring_clk scan_in[38] scan_out[38] 668 u_config.pending_global[1]$_DFF_P_ ...
 
 Shift simulation
 ~~~~~~~~~~~~~~~~

@@ -122,6 +122,16 @@ the clock tree on.
      -
      -
      -
+   * - global route, rebuilt from an empty build folder on another host
+     - 7a33794 (stage inputs as in 9e5b5f3)
+     - global route and repair
+     - -1.31 after repair and incremental routing
+     - -2.89
+     - +0.33 after 16,245 delay cells and 1,399 hold buffers
+     - 0 (23% of the routing resources used)
+     -
+     - 171,627 (7,216 taps and 10 macros aside)
+     - 50,290 (61% of the core)
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a

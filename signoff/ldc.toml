@@ -2,6 +2,10 @@
 include = "signoff/ldc.limits.toml"
 design = "design.json"
 
+# About 170,000 cells after the tree and hold repair: every tool gets three
+# times its usual time
+patience = 3
+
 # The database under test; an earlier stage's can be named while working
 [vars]
 odb = "build/ldc/6_final.odb"
