@@ -66,12 +66,12 @@ proc chain_end {port} {
   }
 }
 
-# The last flop of one chain takes its scan input from the last of another,
-# both at the east end, away from the synchronizers in the south-west
-set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
-set last [chain_end "scan_out\[[expr {$ports - 1}]\]"]
+# The last flop of one chain takes its scan input from the last of another:
+# the two easternmost core_clk chains, 37 and 36, away from the
+# synchronizers, which the fault below needs intact up to its first stage
+set last [chain_end "scan_out\[37\]"]
 [$last findITerm SI] disconnect
-[$last findITerm SI] connect [[[chain_end "scan_out\[[expr {$ports - 2}]\]"] findITerm QN] getNet]
+[$last findITerm SI] connect [[[chain_end "scan_out\[36\]"] findITerm QN] getNet]
 
 # A chain cut short after a synchronizer's first stage. Its scan_out buffer
 # is found by following the chain from that flop, through any buffer on it.
