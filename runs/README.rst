@@ -132,6 +132,16 @@ the clock tree on.
      -
      - 171,627 (7,216 taps and 10 macros aside)
      - 50,290 (61% of the core)
+   * - global route, ring_clk chains on ports 38 and 39, chain ends off crossing sources
+     - 19df3e8
+     - global route and repair
+     - -34.7 after repair and incremental routing (-111.4 before setup repair, lane 0's fill_bottom_held)
+     - -88.4
+     - +4.72 after 16,256 delay cells and 1,360 hold buffers
+     - 0 (23% of the routing resources used)
+     -
+     - 171,721 (7,216 taps and 10 macros aside)
+     - 50,300 (61% of the core)
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
