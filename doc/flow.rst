@@ -523,6 +523,23 @@ them. The final stage writes the database, DEF and netlist before OpenRCX
 extraction, which drops the router's patches, and ``flow/gds.py`` streams
 the DEF through the platform's layer map with the cells' own layouts.
 
+Every cell has one free site on each side (``CELL_PAD_SITES``) in global
+placement and in each legalization after it. Without it, the first detailed
+routing of the full design (build of commit 19df3e8) ended its first pass
+after 66 minutes with 60,764 violations, most of them at M2 and M3 pin
+access (15,102 end-of-line keep-outs, 6,131 rechecks and 4,580 shorts on M2;
+``runs/route_first_pass.txt``). The densest 10 um bins of that global-route
+database held 94 to 96% cell area and about 25 pins an um2, in the lanes'
+logic between the banks, while the block as a whole used 23% of the global
+router's resources with no overflow.
+
+Detailed routing is the one stage that scales with threads, so it takes
+``ROUTE_CORES`` (12) of its own and runs alone. Its memory is the limit of a
+48 GB machine: on the build of commit 19df3e8 the router held 15.7 GB at
+10% of its first pass, 42.9 GB at 60% and 46.8 GB at 70%, and went on only
+because the machine had been given 16 GB of swap. Nothing else of size may
+run beside it.
+
 Constraints
 -----------
 
@@ -555,8 +572,8 @@ in ps and capacitances in fF, the units of the libraries.
      - 5,000 ps on ``ring_clk``, 5 fF
      - 5,000 ps, 5 fF
    * - scan ports
-     - 330 ps, 5 fF
-     - 5,000 ps, 5 fF
+     - 330 ps, 5 fF; chains 0 to 37 on ``core_clk``, 38 and 39 on ``ring_clk``
+     - 5,000 ps, 5 fF, on the same clocks
    * - resets
      - from the pin, ``set_max_delay`` 833 ps (``core_rst_n``), 10,000 ps (``ring_rst_n``)
      - from the pin, ``set_max_delay`` 10,000 ps

@@ -63,6 +63,10 @@ POWER_LAYERS = M8 M9
 # took over 40 minutes early in the spreading and 3 late in it, so there is
 # one pass, at 29% overflow.
 PLACE_DENSITY = 0.60
+# Free sites on each side of every cell in placement and legalization. At
+# none, the densest 10 um bins held 95% cell area and 25 pins an um2, and the
+# router's first pass left 60,764 violations, most at M2 pin access.
+CELL_PAD_SITES = 1
 GPL_TIMING_DRIVEN ?= 1
 GPL_TIMING_OVERFLOW = 29
 PLACE_REPAIR ?= 1

@@ -4,6 +4,8 @@ set ::flow_corners 1
 source [file dirname [info script]]/common.tcl
 read_db $::env(ODB_IN)
 stage_setup
+# Free sites beside every cell, for pin access on M1 and M2
+set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
 

@@ -2,6 +2,8 @@
 source [file dirname [info script]]/common.tcl
 read_db $::env(ODB_IN)
 stage_setup
+# Free sites beside every cell, for pin access on M1 and M2
+set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
 estimate_parasitics -placement
