@@ -780,8 +780,9 @@ Run times, on this machine at ``NUM_CORES`` 4:
      - synth 2.9, floorplan 1.2, pdn 4.3, plain global placement 3.7,
        legalization 1.7, early run 5.1, floorplan check 0.5
 
-From the clock tree on, runs use 8 threads, on a machine shared with other
-jobs:
+From the clock tree on, runs use 8 threads (detailed routing 12), on a
+machine shared with other jobs; the cts and grt figures are from the build of
+commit 9e5b5f3, the route figures from that of 19df3e8:
 
 .. list-table::
    :header-rows: 1
@@ -796,10 +797,20 @@ jobs:
    * - grt
      - 50
      - hold cells at pins 16, global route 7, setup and hold repair 27
+   * - route
+     - stopped after 78
+     - pin access 9, first pass 66 (60,764 violations), then stopped
 
-Detailed routing of the first full pass started at commit c376d14 and had
-not finished when these figures were written. Not run yet: extraction, the
-shift mode's slack, IR drop and every check of the full sign-off run on the
-routed block. The tree builder's ``-balance_levels`` is obsolete in this
+The same stages took 10 (cts) and 34 (grt) minutes on a later, less loaded
+machine. Detailed routing has not completed on any build so far; the first
+pass without cell padding is in ``runs/route_first_pass.txt``, and the
+padding that followed it has been judged at global route only
+(``runs/README.rst``). Not run yet: extraction, the shift mode's slack, IR
+drop and every check of the full sign-off run on the routed block. The
+final and GDS scripts ran once on an unrouted clock-tree database: the final
+script wrote the database, DEF and netlist and stopped at extraction, which
+such a database cannot give, and the GDS script wrote a 291.6 um square top
+cell from that DEF. The view script, run on the same database without its
+``read_spef`` line, wrote the slow corner's Liberty, LEF and SDC views. The tree builder's ``-balance_levels`` is obsolete in this
 OpenROAD (CTS-0132); a trial with it gave exactly the arrivals of the
 default tree.

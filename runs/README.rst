@@ -142,6 +142,26 @@ the clock tree on.
      -
      - 171,721 (7,216 taps and 10 macros aside)
      - 50,300 (61% of the core)
+   * - detailed routing of that global route, 12 threads
+     - 19df3e8
+     - detailed routing, first pass, then stopped
+     -
+     -
+     -
+     -
+     - 60,764 after the first pass (66 minutes, 47.8 GB at its peak)
+     -
+     -
+   * - global route, one free site beside every cell
+     - 13f78cc
+     - global route and repair
+     - -26.0 after repair and incremental routing (-240.8 before setup repair, u_walker's tag state)
+     - -215.4
+     - -9.14 after 15,509 delay cells and 1,443 hold buffers
+     - 0 (23% of the routing resources used)
+     -
+     - 172,491 (7,216 taps and 10 macros aside)
+     - 50,260 (61% of the core)
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
@@ -153,5 +173,35 @@ clocks), ``cts_hold.rst`` (hold repair after the tree),
 ``place_scan_enable.rst`` (the scan-enable net). The placed layout is
 ``ldc_place.png``, its summary ``place_summary.txt`` and its worst path
 ``place_worst_path.txt``. ``ldc_grt.png`` shows the database after global
-routing and its repair (build of commit 9e5b5f3), and
-``grt_summary.txt`` holds lines from that stage's log.
+routing and its repair (build of commit 9e5b5f3), ``ldc_grt_pad.png`` the
+same stage with one free site beside every cell (build of commit 13f78cc), and
+``grt_summary.txt`` holds lines from that stage's log. ``route_first_pass.txt``
+holds the detailed router's progress and violation table from the first
+pass on the build of 19df3e8.
+
+The densest 10 um bins of cell area (standard cells only, padding not
+counted), from the global-route databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - densest bin
+     - bins above 80%
+     - bins above 70%
+     - most pins in a bin
+   * - 19df3e8, no padding
+     - 96.3%
+     - 40
+     - 121
+     - 3,950
+   * - 13f78cc, one site each side
+     - 85.7%
+     - 10
+     - 49
+     - 3,323
+
+In the densest bin without padding, half the area is the walker's tag flops
+and a further fifth is clock buffers and clock gates added by the tree; hold
+cells are under 7%. After placement, before the tree, the densest bin held
+66% (58.5% with padding).

@@ -8,13 +8,13 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Layout of ldc after global routing (build of commit 9e5b5f3)](runs/ldc_grt.png)
+![Layout of ldc after global routing, one free site beside every cell (build of commit 13f78cc)](runs/ldc_grt_pad.png)
 
 The block is **not signed off**. The RTL is frozen at commit 474edcd. The
-flow runs from synthesis through scan stitching, the clock tree, global and
-detailed routing to the GDS and the hand-off views; the first whole sign-off
-run on the routed block is the open work (see "Open items" and
-`signoff/pending`).
+flow runs from synthesis through scan stitching, the clock tree and global
+routing; detailed routing has not yet completed on any build, so there is no
+final netlist, GDS or whole sign-off run on the routed block (see "Open
+items" and `signoff/pending`).
 
 ## Targets
 
@@ -23,16 +23,16 @@ run on the routed block is the open work (see "Open items" and
 | throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 | bench `hits`, commit 474edcd |
 | output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 474edcd |
 | misaligned layer 0 (limit of the cache geometry) | reported | 953 cycles | bench `workload_offset`, commit 474edcd |
-| clock | 833 ps at SS, 0.63 V, 100 C | WNS -21.7 ps, TNS -42.6 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 9e5b5f3 |
-| hold | met at FF | +0.55 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 9e5b5f3 |
+| clock | 833 ps at SS, 0.63 V, 100 C | WNS -26.0 ps, TNS -215.4 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 13f78cc |
+| hold | met at FF | -9.14 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 13f78cc |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
-| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow | `make grt`, commit 9e5b5f3 |
-| scan | chains of at most 1,000, one domain each | 40 chains: 38 of 870 or 871 on core_clk, 2 of 668 and 670 on ring_clk; shift simulation passes | `make scan-shift`, commit 6fc8357 |
+| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (60,764 violations after its first pass without cell padding) | `make grt`, commit 13f78cc; `make route`, commit 19df3e8 |
+| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 668 and 670 on ring_clk; shift simulation passes | `make ci-flow scan-shift`, commit 13f78cc |
 | SLVT share | at most 32% | not yet measured on the routed block | |
 | static IR drop | at most 3% per rail | not yet measured | |
 | standby power over four-layer power | at most 15% | not yet measured on the final netlist | |
-| cells | about 48,000 (estimate); the sign-off's ceiling is 1.5 x 96,000 | 116,780 at synthesis; about 170,000 after the tree and hold repair | `signoff --only size`, commit 474edcd |
+| cells | about 48,000 (estimate); the sign-off's ceiling is 1.5 x 96,000 | 116,780 at synthesis; 172,491 at global route (taps and macros aside) | `signoff --only size`, commit 474edcd; `make grt`, commit 13f78cc |
 
 ## Using it
 
@@ -52,6 +52,8 @@ SIGNOFF PASS signs the block off. The flow uses Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout as installed, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3. The
 GDS step needs a Python with the `klayout` module, named by `PYTHON_EXE`.
+Detailed routing runs on 12 threads (`ROUTE_CORES`) and held up to 47.8 GB
+in its first pass, so a 48 GB machine needs swap for it.
 
 ## Layout of the repository
 
@@ -69,7 +71,13 @@ GDS step needs a Python with the `klayout` module, named by `PYTHON_EXE`.
 ## Open items
 
 Each miss is listed in `signoff/pending` with its figure and cause. The
-first whole sign-off run on the routed block has not completed yet. The
+first whole sign-off run on the routed block has not run yet: the first
+detailed routing (build of 19df3e8) ended its first pass with 60,764
+violations, mostly M2 and M3 pin access in 10 um bins of up to 96% cell
+area, and was stopped. One free site beside every cell (commit 13f78cc)
+brought the densest bin at global route to 85.7% and the bins above 80% from
+40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route);
+whether it routes is not yet known (`runs/README.rst`). The
 main tree's registers spread by 153 ps at SS on the clock-tree database,
 above the 83 ps design goal, and the hold repair that this spread costs
 (about 36,000 buffers and delay cells, mostly on scan shift paths) is the
