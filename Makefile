@@ -283,6 +283,14 @@ clock-tree: $(MEASURE_ODB) $(MEASURE_SPEF)
 clock-tree-cts: $(CTS_ODB)
 	$(call clock_tree_steps,$(CTS_ODB),,cts)
 
+# Cell area and pins per 10 um bin, where the router's pin access crowds
+DENSITY_ODB ?= $(BUILD)/5_1_grt.odb
+
+.PHONY: density
+density: $(DENSITY_ODB)
+	@mkdir -p $(REPORTS)
+	ODB=$(DENSITY_ODB) $(OPENROAD) flow/density.tcl 2>&1 | tee $(REPORTS)/density.txt
+
 # Scan shift on the final netlist
 .PHONY: scan-shift-final
 scan-shift-final: $(BUILD)/6_final.odb

@@ -180,7 +180,8 @@ holds the detailed router's progress and violation table from the first
 pass on the build of 19df3e8.
 
 The densest 10 um bins of cell area (standard cells only, padding not
-counted), from the global-route databases:
+counted), from ``flow/density.tcl`` (``make density``) on the global-route
+databases:
 
 .. list-table::
    :header-rows: 1

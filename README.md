@@ -43,6 +43,7 @@ items" and `signoff/pending`).
 | `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/ldc/views` |
 | `make signoff` | rebuilds every result, runs the whole `signoff run` with `--record`, then the project's own checks |
 | `make measure`, `make scan-shift-final`, `make xstate` | the own checks: standby power ratio, SLVT share, utilization, clock skew and insertion; scan shift on the final netlist; four-state reset check |
+| `make density` | cell area and pins per 10 um bin of the global-route database (`DENSITY_ODB` names another) |
 | `make model` | the Murphi models of the slot protocol (needs the Debian package `rumur`) |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make unit` | the unit benches of the lanes, walker, decoders and fill, control, and stream units (outside CI) |
