@@ -352,7 +352,7 @@ database without escapes:
 .. code-block:: text
 
    # chain domain scan_in scan_out length, then the flops from scan_in to scan_out
-   38 ring_clk scan_in[38] scan_out[38] 668 u_config.pending_global[1]$_DFF_P_ ...
+   38 ring_clk scan_in[38] scan_out[38] 669 u_config.committed_layer[129]$_DFF_P_ ...
 
 Shift simulation
 ~~~~~~~~~~~~~~~~

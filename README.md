@@ -28,7 +28,7 @@ items" and `signoff/pending`).
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
 | routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (60,764 violations after its first pass without cell padding) | `make grt`, commit 13f78cc; `make route`, commit 19df3e8 |
-| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 668 and 670 on ring_clk; shift simulation passes | `make ci-flow scan-shift`, commit 13f78cc |
+| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk (padded build); shift simulation passes on the CI placement | `make scan` (chains) and `.ci/run` (shift), commit 13f78cc |
 | SLVT share | at most 32% | not yet measured on the routed block | |
 | static IR drop | at most 3% per rail | not yet measured | |
 | standby power over four-layer power | at most 15% | not yet measured on the final netlist | |
