@@ -531,7 +531,12 @@ access (15,102 end-of-line keep-outs, 6,131 rechecks and 4,580 shorts on M2;
 ``runs/route_first_pass.txt``). The densest 10 um bins of that global-route
 database held 94 to 96% cell area and about 25 pins an um2, in the lanes'
 logic between the banks, while the block as a whole used 23% of the global
-router's resources with no overflow.
+router's resources with no overflow. With the padding the densest bin held
+85.7% and 10 bins exceeded 80% (40 before), but the router's first pass,
+stopped at 80%, had only 16 to 21% fewer violations at equal progress, so
+the padding stays and the cause is not yet found: where the markers lie is
+the next thing to read, and the route stage now reports them after every
+pass.
 
 Detailed routing is the one stage that scales with threads, so it takes
 ``ROUTE_CORES`` (12) of its own and runs alone. Its memory is the limit of a
@@ -804,8 +809,8 @@ commit 9e5b5f3, the route figures from that of 19df3e8:
 The same stages took 10 (cts) and 34 (grt) minutes on a later, less loaded
 machine. Detailed routing has not completed on any build so far; the first
 pass without cell padding is in ``runs/route_first_pass.txt``, and the
-padding that followed it has been judged at global route only
-(``runs/README.rst``). Not run yet: extraction, the shift mode's slack, IR
+padding that followed it has been judged at global route and over 80% of
+a first routing pass (``runs/README.rst``). Not run yet: extraction, the shift mode's slack, IR
 drop and every check of the full sign-off run on the routed block. The
 final and GDS scripts ran once on an unrouted clock-tree database: the final
 script wrote the database, DEF and netlist and stopped at extraction, which

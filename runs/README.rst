@@ -162,6 +162,16 @@ the clock tree on.
      -
      - 172,491 (7,216 taps and 10 macros aside)
      - 50,260 (61% of the core)
+   * - detailed routing of that global route, 12 threads, CI beside it
+     - 13f78cc
+     - detailed routing, stopped at 80% of the first pass
+     -
+     -
+     -
+     -
+     - 30,727 at 80% of the first pass (37,787 without padding), 45.5 GB at most
+     -
+     -
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
@@ -177,7 +187,11 @@ routing and its repair (build of commit 9e5b5f3), ``ldc_grt_pad.png`` the
 same stage with one free site beside every cell (build of commit 13f78cc), and
 ``grt_summary.txt`` holds lines from that stage's log. ``route_first_pass.txt``
 holds the detailed router's progress and violation table from the first
-pass on the build of 19df3e8.
+pass on the build of 19df3e8, and the progress of the padded build's first
+pass up to where it was stopped. At equal progress the padded build had 16
+to 21% fewer violations (9,686 against 12,204 at 20%, 21,010 against 25,375
+at 50%, 30,727 against 37,787 at 80%), which is less than the drop in bin
+density would suggest.
 
 The densest 10 um bins of cell area (standard cells only, padding not
 counted), from ``flow/density.tcl`` (``make density``) on the global-route

@@ -77,8 +77,10 @@ detailed routing (build of 19df3e8) ended its first pass with 60,764
 violations, mostly M2 and M3 pin access in 10 um bins of up to 96% cell
 area, and was stopped. One free site beside every cell (commit 13f78cc)
 brought the densest bin at global route to 85.7% and the bins above 80% from
-40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route);
-whether it routes is not yet known (`runs/README.rst`). The
+40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route),
+but its first routing pass, stopped at 80%, had only a fifth fewer
+violations at equal progress (30,727 against 37,787), so padding alone does
+not make the block routable (`runs/README.rst`). The
 main tree's registers spread by 153 ps at SS on the clock-tree database,
 above the 83 ps design goal, and the hold repair that this spread costs
 (about 36,000 buffers and delay cells, mostly on scan shift paths) is the
