@@ -7,6 +7,9 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 NUM_CORES ?= 8
 # Detailed routing is the one stage that scales with threads; it runs alone
 ROUTE_CORES ?= 12
+# Last pass of the detailed router (its own schedule ends at 64). At 172,000
+# cells the first two passes take about an hour each at 12 threads.
+ROUTE_END_ITER ?= 8
 
 # Libraries
 VT_LIST = L R SL

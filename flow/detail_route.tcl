@@ -10,7 +10,13 @@ check_placement -verbose
 
 # The violations of every pass go to a report of their own, so that a run
 # stopped early still shows where its markers lie
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# ROUTE_END_ITER bounds the router's passes, so that a run ends with a
+# database (and its remaining violations) inside a known time
+set route_args [list -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
+if {$::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
+detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
