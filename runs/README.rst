@@ -172,6 +172,27 @@ the clock tree on.
      - 30,727 at 80% of the first pass (37,787 without padding), 45.5 GB at most
      -
      -
+   * - clock tree, chains ordered by clock gate level (stitch not committed), 2 threads beside the router
+     - 00d4a0d with flow/scan_stitch.tcl changed
+     - clock tree, stopped in hold repair
+     - -268.1 before repair
+     -
+     - 15,379 endpoints failing before repair (16,060 in the build of 13f78cc)
+     -
+     -
+     -
+     -
+
+Chain order and hold: a stitch that ran each chain's flops by clock gate
+level (ungated registers first, then those behind a leaf gate, so that the
+one change of level runs from the later clock to the earlier one at FF) cut
+the endpoints failing hold after the tree only from 16,060 to 15,379. That
+run also placed globally at 2 threads rather than 8, so the two placements
+differ. The five worst misses before repair are functional paths
+(``u_axi_master.r_skid_data[*]/D``, -111.7 ps); how the 15,379 split
+between shift and functional paths was not counted. The level order alone
+does not remove the misses, so the stitch stays as it was; the spread of
+the tree inside each level is the next thing to measure.
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
