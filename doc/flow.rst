@@ -533,17 +533,29 @@ database held 94 to 96% cell area and about 25 pins an um2, in the lanes'
 logic between the banks, while the block as a whole used 23% of the global
 router's resources with no overflow. With the padding the densest bin held
 85.7% and 10 bins exceeded 80% (40 before), but the router's first pass,
-stopped at 80%, had only 16 to 21% fewer violations at equal progress, so
-the padding stays and the cause is not yet found: where the markers lie is
-the next thing to read, and the route stage now reports them after every
-pass.
+stopped at 80%, had only 16 to 21% fewer violations at equal progress.
+
+The router's passes are bounded by ``ROUTE_END_ITER`` (8, against the
+router's own 64), so that a run ends with a database and its remaining
+violations in a known time; the route stage writes the violation report
+after every pass from the second on, and ``flow/drc_map.py`` counts its
+markers by type, layer and 20 um bin. On the padded build the first three
+passes left 55,176, 9,187 and 6,711 violations after 66, 94 and 71
+minutes (``runs/route_padded.txt``). The markers lie in the logic between
+the SRAM columns and along the south edge, and the same few bins lead after
+every pass (up to 508 markers in one 20 um bin, beside a bank's pin edge):
+M2 and M3 spacing and end-of-line keep-outs around the rails, repair
+buffers' outputs, clock-gate leaf nets and the walker's tag broadcast. The
+padding stays; fewer cells in those regions (the tree's clock buffers and
+the hold cells that its spread costs) is the next step.
 
 Detailed routing is the one stage that scales with threads, so it takes
 ``ROUTE_CORES`` (12) of its own and runs alone. Its memory is the limit of a
 48 GB machine: on the build of commit 19df3e8 the router held 15.7 GB at
 10% of its first pass, 42.9 GB at 60% and 46.8 GB at 70%, and went on only
-because the machine had been given 16 GB of swap. Nothing else of size may
-run beside it.
+because the machine had been given 16 GB of swap; on the padded build it
+peaked at 47.8 GB with up to 10 GB in swap. Nothing else of size may run
+beside it.
 
 Constraints
 -----------
@@ -787,7 +799,8 @@ Run times, on this machine at ``NUM_CORES`` 4:
 
 From the clock tree on, runs use 8 threads (detailed routing 12), on a
 machine shared with other jobs; the cts and grt figures are from the build of
-commit 9e5b5f3, the route figures from that of 19df3e8:
+commit 9e5b5f3, the first route row from that of 19df3e8 and the second
+from the padded build (route stage of 00d4a0d):
 
 .. list-table::
    :header-rows: 1
@@ -805,12 +818,15 @@ commit 9e5b5f3, the route figures from that of 19df3e8:
    * - route
      - stopped after 78
      - pin access 9, first pass 66 (60,764 violations), then stopped
+   * - route, padded
+     - over 240, not ended when this was written
+     - filler, pin access and track assignment 4, passes 0 to 2: 66, 94 and 71
+       (55,176, 9,187 and 6,711 violations), then pass 3 of at most 8
 
 The same stages took 10 (cts) and 34 (grt) minutes on a later, less loaded
 machine. Detailed routing has not completed on any build so far; the first
 pass without cell padding is in ``runs/route_first_pass.txt``, and the
-padding that followed it has been judged at global route and over 80% of
-a first routing pass (``runs/README.rst``). Not run yet: extraction, the shift mode's slack, IR
+first three passes of the padded build in ``runs/route_padded.txt``. Not run yet: extraction, the shift mode's slack, IR
 drop and every check of the full sign-off run on the routed block. The
 final and GDS scripts ran once on an unrouted clock-tree database: the final
 script wrote the database, DEF and netlist and stopped at extraction, which

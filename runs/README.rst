@@ -172,6 +172,16 @@ the clock tree on.
      - 30,727 at 80% of the first pass (37,787 without padding), 45.5 GB at most
      -
      -
+   * - detailed routing of the padded global route, 12 threads, passes bounded at 8 (``ROUTE_END_ITER``)
+     - 00d4a0d (stage inputs up to global route as in 13f78cc)
+     - detailed routing, fourth pass (pass 3) running when this was written
+     -
+     -
+     -
+     -
+     - 55,176 after pass 0 (66 min), 9,187 after pass 1 (94 min), 6,711 after pass 2 (71 min); 47.8 GB at its peak, with up to 10 GB in swap
+     -
+     -
    * - clock tree, chains ordered by clock gate level (stitch not committed), 2 threads beside the router
      - 00d4a0d with flow/scan_stitch.tcl changed
      - clock tree, stopped in hold repair
@@ -182,6 +192,22 @@ the clock tree on.
      -
      -
      -
+
+Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
+build's first three passes and, from ``flow/drc_map.py``, the markers per
+20 um bin after passes 1 and 2. They lie in the logic between the SRAM
+columns (x from 90 to 200 um) and along the south edge; the channels
+beside the SRAMs hold few. The same bins lead after both passes, and the
+worst grew: x 180 to 200 um, y 80 to 100 um (beside the pin edge of a lane-1
+bank) held 428 markers after pass 1 and 508 after pass 2; x 120 to 140 um,
+y 160 to 180 um held 452 and 378. In those bins the markers are M2 and M3
+spacing and end-of-line keep-outs around the supply rails and around a few
+nets each: repair buffers' outputs (``net14060``, ``net13829``), clock-gate
+leaf nets (``clknet_0_*``) and the walker's tag broadcast
+(``u_walker.u_tags.g_layer[0].slot_alloc[6]``). Passes 1 and 2 took longer
+than the first (94 and 71 minutes against 66). In each, the second tenth of
+the router's progress took 18 and 15 minutes, and some tenths 2 to 5, so a
+few regions set the time; which bins that tenth covers was not determined.
 
 Chain order and hold: a stitch that ran each chain's flops by clock gate
 level (ungated registers first, then those behind a leaf gate, so that the

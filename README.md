@@ -14,7 +14,9 @@ The block is **not signed off**. The RTL is frozen at commit 474edcd. The
 flow runs from synthesis through scan stitching, the clock tree and global
 routing; detailed routing has not yet completed on any build, so there is no
 final netlist, GDS or whole sign-off run on the routed block (see "Open
-items" and `signoff/pending`).
+items" and `signoff/pending`). The latest routing run (padded build) left
+6,711 violations after its third pass, at about four hours, and had not
+ended when this was written.
 
 ## Targets
 
@@ -27,7 +29,7 @@ items" and `signoff/pending`).
 | hold | met at FF | -9.14 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 13f78cc |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
-| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (60,764 violations after its first pass without cell padding) | `make grt`, commit 13f78cc; `make route`, commit 19df3e8 |
+| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (padded build: 55,176, 9,187 and 6,711 violations after passes 0 to 2) | `make grt`, commit 13f78cc; `make route`, commit 00d4a0d |
 | scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk (padded build); shift simulation passes on the CI placement | `make scan` (chains) and `.ci/run` (shift), commit 13f78cc |
 | SLVT share | at most 32% | not yet measured on the routed block | |
 | static IR drop | at most 3% per rail | not yet measured | |
@@ -53,8 +55,9 @@ SIGNOFF PASS signs the block off. The flow uses Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout as installed, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3. The
 GDS step needs a Python with the `klayout` module, named by `PYTHON_EXE`.
-Detailed routing runs on 12 threads (`ROUTE_CORES`) and held up to 47.8 GB
-in its first pass, so a 48 GB machine needs swap for it.
+Detailed routing runs on 12 threads (`ROUTE_CORES`) and holds up to 47.8 GB,
+so a 48 GB machine needs at least 16 GB of swap for it, and more if anything
+else runs beside it.
 
 ## Layout of the repository
 
@@ -77,11 +80,15 @@ detailed routing (build of 19df3e8) ended its first pass with 60,764
 violations, mostly M2 and M3 pin access in 10 um bins of up to 96% cell
 area, and was stopped. One free site beside every cell (commit 13f78cc)
 brought the densest bin at global route to 85.7% and the bins above 80% from
-40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route),
-but its first routing pass, stopped at 80%, had only a fifth fewer
-violations at equal progress (30,727 against 37,787), so padding alone does
-not make the block routable (`runs/README.rst`). The
-main tree's registers spread by 153 ps at SS on the clock-tree database,
-above the 83 ps design goal, and the hold repair that this spread costs
-(about 36,000 buffers and delay cells, mostly on scan shift paths) is the
-largest cost of the current tree; `runs/cts_hold.rst` has the analysis.
+40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route).
+Routing that build, with the router's passes bounded at 8
+(`ROUTE_END_ITER`), left 55,176, 9,187 and 6,711 violations after its first
+three passes (66, 94 and 71 minutes on 12 threads); the markers stay in the
+same crowded bins between the SRAM columns, up to 508 in one 20 um bin
+(`runs/route_padded.txt`), and the run had not ended when this was
+written. The main tree's registers spread by 153 ps at SS on the clock-tree
+database, above the 83 ps design goal, and the hold repair that this
+spread costs (about 30,000 buffers and delay cells) is the largest cost of
+the current tree; ordering the scan chains by clock gate level cut the
+hold misses after the tree by only 4% (`runs/README.rst`,
+`runs/cts_hold.rst`).
