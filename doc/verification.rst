@@ -794,6 +794,15 @@ target by 70 ps at the slow corner. Its earliest registers are in lane 1's
 coordinate stage and its latest in the mesh interpolators. The SRAM clocks
 arrive 12 to 111 ps after the register mean.
 
+The clock tree script also splits the main tree's registers into those
+behind a leaf clock gate and those without one. On the padded build's
+clock-tree database (commit 13f78cc, ``make clock-tree-cts``,
+``runs/clock_tree_cts_pad.txt``) the main tree spread 200.0 ps at SS and
+130.5 ps at FF. The 30,077 gated registers spread 104.0 and 68.3 ps; the
+2,957 ungated ones arrived 56 and 38 ps later on average and spread 160.9
+and 111.3 ps, so the ungated branch holds the latest registers and most of
+the spread. The tree also left 3,027 dummy loads.
+
 Every bad input failed as intended on ``5_cts.odb``: the workload taken as
 standby gave 100.0%, the swapped cells 40.4% SLVT, the shrunk core 59.6%,
 and the missed register 518.0 ps of skew in the always-on branch.

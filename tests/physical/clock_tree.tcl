@@ -75,11 +75,11 @@ foreach clock [all_clocks] {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "$clock_name does not start at a connected port"
   }
-  set queue [list [list [$bterm getNet] [expr {$clock_name eq "core_clk" ? "always-on" : "all"}] 0]]
+  set queue [list [list [$bterm getNet] [expr {$clock_name eq "core_clk" ? "always-on" : "all"}] 0 0]]
   set seen {}
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net branch inversions
+    lassign $item net branch inversions gates
     if {$net eq "NULL"} {
       incr dummy_loads
       continue
@@ -97,14 +97,15 @@ foreach clock [all_clocks] {
       set pin [[$iterm getMTerm] getName]
       if {[[$inst getMaster] isBlock] || ([regexp {^(DFF|SDF)} $master] && $pin eq "CLK")} {
         set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-        lappend sinks [list $clock_name $branch $kind "[$inst getName]/$pin" $inversions]
+        lappend sinks [list $clock_name $branch $kind "[$inst getName]/$pin" $inversions $gates]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
         set next [expr {$inst eq $root_gate ? "main" : $branch}]
-        lappend queue [list [[$inst findITerm GCLK] getNet] $next $inversions]
+        lappend queue [list [[$inst findITerm GCLK] getNet] $next $inversions \
+                         [expr {$inst eq $root_gate ? $gates : $gates + 1}]]
       } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-        lappend queue [list [[$inst findITerm Y] getNet] $branch $inversions]
+        lappend queue [list [[$inst findITerm Y] getNet] $branch $inversions $gates]
       } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
-        lappend queue [list [[$inst findITerm Y] getNet] $branch [expr {$inversions + 1}]]
+        lappend queue [list [[$inst findITerm Y] getNet] $branch [expr {$inversions + 1}] $gates]
       } else {
         fail "$clock_name reaches $master pin [$inst getName]/$pin"
       }
@@ -115,7 +116,7 @@ foreach clock [all_clocks] {
 # Arrival of the rising edge at each sink, from the source edge that causes it
 set arrivals {}
 foreach sink $sinks {
-  lassign $sink clock_name branch kind pin_name inversions
+  lassign $sink clock_name branch kind pin_name inversions gates
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
     fail "no timing pin for $pin_name"
@@ -130,11 +131,18 @@ foreach sink $sinks {
   if {$clock_name eq "core_clk"} {
     dict lappend arrivals [list $clock_name all $kind] $item
   }
+  # The main branch's registers again, split by whether a leaf clock gate
+  # lies between them and the root gate
+  if {$branch eq "main" && $kind eq "register"} {
+    dict lappend arrivals [list $clock_name [expr {$gates ? "gated" : "ungated"}] $kind] $item
+  }
 }
 set root_arrival [get_property [get_pins u_root_gate.u_cell/CLK] $arrival_property]
 
 # Rows by clock, branch and sink kind
-# Skew is judged over the registers of each branch. The SRAMs are clocked a
+# Skew is judged over the registers of each branch. The main branch's
+# registers are shown again split into those behind a leaf clock gate and
+# those without one, which the tree balances against each other. The SRAMs are clocked a
 # few tree stages ahead of their input registers on purpose, so their
 # arrival is shown beside the registers but not held to the skew limit, and
 # so is the whole core clock across both branches.
@@ -143,6 +151,8 @@ set rows {
   core_clk main      register 1
   core_clk main      macro    0
   core_clk all       register 0
+  core_clk ungated   register 0
+  core_clk gated     register 0
   ring_clk all       register 1
 }
 puts "Clock arrival at the $::env(CORNER) corner, [file tail $::env(ODB)], parasitics $parasitics, in ps"
@@ -175,7 +185,7 @@ foreach {clock_name branch kind judged} $rows {
 }
 set shown 0
 foreach {clock_name branch kind judged} $rows {
-  if {$clock_name ne "core_clk" || $branch ne "all"} {
+  if {$clock_name ne "core_clk" || $branch ni {all gated ungated}} {
     incr shown [llength [dict get $arrivals [list $clock_name $branch $kind]]]
   }
 }

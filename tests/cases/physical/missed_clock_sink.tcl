@@ -1,10 +1,13 @@
 # Bad input for clock_tree.tcl: the clock pin of one main-tree register moved
 # onto the net of the core_clk port, in memory only, as if the tree builder
 # had missed that register
-set net [[[$block findInst u_root_gate.u_cell] findITerm GCLK] getNet]
+# The first register that a breadth-first walk from the root gate's output
+# reaches through buffers and clock gates; branches that end in the tree
+# builder's dummy loads are passed over
+set queue [list [[[$block findInst u_root_gate.u_cell] findITerm GCLK] getNet]]
 set register ""
-while {$register eq ""} {
-  set next ""
+while {$register eq "" && [llength $queue]} {
+  set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -16,11 +19,13 @@ while {$register eq ""} {
       break
     }
     set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-    if {$next eq "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      set next [$output getNet]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
     }
   }
-  set net $next
+}
+if {$register eq ""} {
+  error "case: no register found below the root gate"
 }
 set clock_pin [$register findITerm CLK]
 $clock_pin disconnect

@@ -86,9 +86,11 @@ Routing that build, with the router's passes bounded at 8
 three passes (66, 94 and 71 minutes on 12 threads); the markers stay in the
 same crowded bins between the SRAM columns, up to 508 in one 20 um bin
 (`runs/route_padded.txt`), and the run had not ended when this was
-written. The main tree's registers spread by 153 ps at SS on the clock-tree
-database, above the 83 ps design goal, and the hold repair that this
-spread costs (about 30,000 buffers and delay cells) is the largest cost of
+written. The main tree's registers spread by 200 ps at SS on the padded
+build's clock-tree database, above the 83 ps design goal; the 2,957
+registers without a leaf clock gate arrive 56 ps later on average than the
+30,077 behind one and hold most of the spread
+(`runs/clock_tree_cts_pad.txt`). The hold repair that this spread costs (about 30,000 buffers and delay cells) is the largest cost of
 the current tree; ordering the scan chains by clock gate level cut the
 hold misses after the tree by only 4% (`runs/README.rst`,
 `runs/cts_hold.rst`).
