@@ -263,7 +263,8 @@ utilization: $(BUILD)/1_synth.v $(MEASURE_ODB)
 	  $(OPENROAD) tests/physical/utilization.tcl 2>&1 | tee $(REPORTS)/utilization_case.txt
 	grep -q '^FAIL utilization' $(REPORTS)/utilization_case.txt
 
-# Both corners run even when the first fails, and the step fails after them
+# Both corners and the bad input run even when a corner fails, and the step
+# fails after them
 define clock_tree_steps
 	@mkdir -p $(REPORTS)
 	status=0; \
@@ -271,10 +272,11 @@ define clock_tree_steps
 	  | tee $(REPORTS)/clock_tree_$(3)_slow.txt || status=1; \
 	ODB=$(1) SPEF=$(2) CORNER=fast $(OPENROAD) tests/physical/clock_tree.tcl 2>&1 \
 	  | tee $(REPORTS)/clock_tree_$(3)_fast.txt || status=1; \
+	CASE=tests/cases/physical/missed_clock_sink.tcl ODB=$(1) SPEF=$(2) CORNER=slow \
+	  $(OPENROAD) tests/physical/clock_tree.tcl > $(REPORTS)/clock_tree_$(3)_case.txt 2>&1 || true; \
+	grep '^FAIL clock skew' $(REPORTS)/clock_tree_$(3)_case.txt \
+	  || { echo "the bad input (missed clock sink) was not caught"; status=1; }; \
 	exit $$status
-	! CASE=tests/cases/physical/missed_clock_sink.tcl ODB=$(1) SPEF=$(2) CORNER=slow \
-	  $(OPENROAD) tests/physical/clock_tree.tcl 2>&1 | tee $(REPORTS)/clock_tree_$(3)_case.txt
-	grep -q '^FAIL clock skew' $(REPORTS)/clock_tree_$(3)_case.txt
 endef
 
 clock-tree: $(MEASURE_ODB) $(MEASURE_SPEF)

@@ -795,8 +795,9 @@ coordinate stage and its latest in the mesh interpolators. The SRAM clocks
 arrive 12 to 111 ps after the register mean.
 
 The clock tree script also splits the main tree's registers into those
-behind a leaf clock gate and those without one. On the padded build's
-clock-tree database (commit 13f78cc, ``make clock-tree-cts``,
+behind a leaf clock gate and those without one. On a clock-tree database
+of the padded build's inputs (commit 13f78cc) with the place and cts stages
+run at 2 threads (``make clock-tree-cts NUM_CORES=2``,
 ``runs/clock_tree_cts_pad.txt``) the main tree spread 200.0 ps at SS and
 130.5 ps at FF. The 30,077 gated registers spread 104.0 and 68.3 ps; the
 2,957 ungated ones arrived 56 and 38 ps later on average and spread 160.9

@@ -174,12 +174,12 @@ the clock tree on.
      -
    * - detailed routing of the padded global route, 12 threads, passes bounded at 8 (``ROUTE_END_ITER``)
      - 00d4a0d (stage inputs up to global route as in 13f78cc)
-     - detailed routing, fourth pass (pass 3) running when this was written
+     - detailed routing, fifth pass (pass 4) running when this was written
      -
      -
      -
      -
-     - 55,176 after pass 0 (66 min), 9,187 after pass 1 (94 min), 6,711 after pass 2 (71 min); 47.8 GB at its peak, with up to 10 GB in swap
+     - 55,176 after pass 0 (66 min), 9,187 after pass 1 (94 min), 6,711 after pass 2 (71 min), 508 after pass 3 (57 min); 47.8 GB at its peak, with up to 10 GB in swap
      -
      -
    * - clock tree, chains ordered by clock gate level (stitch not committed), 2 threads beside the router
@@ -195,12 +195,13 @@ the clock tree on.
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
-20 um bin after passes 1 and 2. They lie in the logic between the SRAM
+20 um bin after passes 1 to 3. They lie in the logic between the SRAM
 columns (x from 90 to 200 um) and along the south edge; the channels
 beside the SRAMs hold few. The same bins lead after both passes, and the
 worst grew: x 180 to 200 um, y 80 to 100 um (beside the pin edge of a lane-1
 bank) held 428 markers after pass 1 and 508 after pass 2; x 120 to 140 um,
-y 160 to 180 um held 452 and 378. In those bins the markers are M2 and M3
+y 160 to 180 um held 452 and 378. After pass 3 the same two bins held 133 and
+86 of the 508 markers left. In those bins the markers are M2 and M3
 spacing and end-of-line keep-outs around the supply rails and around a few
 nets each: repair buffers' outputs (``net14060``, ``net13829``), clock-gate
 leaf nets (``clknet_0_*``) and the walker's tag broadcast
