@@ -539,9 +539,9 @@ The router's passes are bounded by ``ROUTE_END_ITER`` (8, against the
 router's own 64), so that a run ends with a database and its remaining
 violations in a known time; the route stage writes the violation report
 after every pass from the second on, and ``flow/drc_map.py`` counts its
-markers by type, layer and 20 um bin. On the padded build the first four
-passes left 55,176, 9,187, 6,711 and 508 violations after 66, 94, 71 and
-57 minutes (``runs/route_padded.txt``). The markers lie in the logic between
+markers by type, layer and 20 um bin. On the padded build the first five
+passes left 55,176, 9,187, 6,711, 508 and 73 violations after 66, 94, 71,
+57 and 19 minutes (``runs/route_padded.txt``). The markers lie in the logic between
 the SRAM columns and along the south edge, and the same few bins lead after
 every pass (508 markers in one 20 um bin beside a bank's pin edge after
 pass 2, 133 of the 508 left after pass 3):
@@ -820,14 +820,14 @@ from the padded build (route stage of 00d4a0d):
      - stopped after 78
      - pin access 9, first pass 66 (60,764 violations), then stopped
    * - route, padded
-     - over 290, not ended when this was written
-     - filler, pin access and track assignment 4, passes 0 to 3: 66, 94, 71
-       and 57 (55,176, 9,187, 6,711 and 508 violations), then pass 4
+     - over 320, not ended when this was written
+     - filler, pin access and track assignment 4, passes 0 to 4: 66, 94, 71,
+       57 and 19 (55,176, 9,187, 6,711, 508 and 73 violations), then pass 5
 
 The same stages took 10 (cts) and 34 (grt) minutes on a later, less loaded
 machine. Detailed routing has not completed on any build so far; the first
 pass without cell padding is in ``runs/route_first_pass.txt``, and the
-first four passes of the padded build in ``runs/route_padded.txt``. Not run yet: extraction, the shift mode's slack, IR
+first five passes of the padded build in ``runs/route_padded.txt``. Not run yet: extraction, the shift mode's slack, IR
 drop and every check of the full sign-off run on the routed block. The
 final and GDS scripts ran once on an unrouted clock-tree database: the final
 script wrote the database, DEF and netlist and stopped at extraction, which

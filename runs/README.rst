@@ -174,12 +174,12 @@ the clock tree on.
      -
    * - detailed routing of the padded global route, 12 threads, passes bounded at 8 (``ROUTE_END_ITER``)
      - 00d4a0d (stage inputs up to global route as in 13f78cc)
-     - detailed routing, fifth pass (pass 4) running when this was written
+     - detailed routing, sixth pass (pass 5) running when this was written
      -
      -
      -
      -
-     - 55,176 after pass 0 (66 min), 9,187 after pass 1 (94 min), 6,711 after pass 2 (71 min), 508 after pass 3 (57 min); 47.8 GB at its peak, with up to 10 GB in swap
+     - 55,176 after pass 0 (66 min), 9,187 after pass 1 (94 min), 6,711 after pass 2 (71 min), 508 after pass 3 (57 min), 73 after pass 4 (19 min); 47.8 GB at its peak, with up to 10 GB in swap
      -
      -
    * - clock tree, chains ordered by clock gate level (stitch not committed), 2 threads beside the router
@@ -195,13 +195,13 @@ the clock tree on.
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
-20 um bin after passes 1 to 3. They lie in the logic between the SRAM
+20 um bin after passes 1 to 4. They lie in the logic between the SRAM
 columns (x from 90 to 200 um) and along the south edge; the channels
 beside the SRAMs hold few. The same bins lead after both passes, and the
 worst grew: x 180 to 200 um, y 80 to 100 um (beside the pin edge of a lane-1
 bank) held 428 markers after pass 1 and 508 after pass 2; x 120 to 140 um,
 y 160 to 180 um held 452 and 378. After pass 3 the same two bins held 133 and
-86 of the 508 markers left. In those bins the markers are M2 and M3
+86 of the 508 markers left, and after pass 4 22 and 28 of the 73. In those bins the markers are M2 and M3
 spacing and end-of-line keep-outs around the supply rails and around a few
 nets each: repair buffers' outputs (``net14060``, ``net13829``), clock-gate
 leaf nets (``clknet_0_*``) and the walker's tag broadcast
@@ -220,6 +220,18 @@ differ. The five worst misses before repair are functional paths
 between shift and functional paths was not counted. The level order alone
 does not remove the misses, so the stitch stays as it was; the spread of
 the tree inside each level is the next thing to measure.
+
+The padded build's folder after its global route: a measurement target run
+with another thread count (``make clock-tree-cts NUM_CORES=2``) rebuilt its
+place and clock-tree stages at 2 threads, since the measurement targets
+depend on the stage files (global placement came out byte-identical at 2
+and 8 threads). Rebuilt again at 8 threads, with the router and CI running
+beside it, the clock-tree database did not match the one from which the
+global route was made (its hash differs from the one in the global-route
+stage's key). The routed database follows from the recorded global-route
+database, but make now takes the global route as out of date. The clock
+arrival figures in ``clock_tree_cts_pad.txt`` are from the 2-thread
+rebuild.
 
 RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a

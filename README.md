@@ -15,8 +15,8 @@ flow runs from synthesis through scan stitching, the clock tree and global
 routing; detailed routing has not yet completed on any build, so there is no
 final netlist, GDS or whole sign-off run on the routed block (see "Open
 items" and `signoff/pending`). The latest routing run (padded build) left
-508 violations after its fourth pass, at about five hours, and had not
-ended when this was written.
+73 violations after its fifth pass, at about five and a half hours, and had
+not ended when this was written.
 
 ## Targets
 
@@ -29,7 +29,7 @@ ended when this was written.
 | hold | met at FF | -9.14 ps at global route after repair (estimated wires), not yet extracted | `make grt`, commit 13f78cc |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
-| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (padded build: 55,176, 9,187, 6,711 and 508 violations after passes 0 to 3) | `make grt`, commit 13f78cc; `make route`, commit 00d4a0d |
+| routing layers | signals to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed routing not completed (padded build: 55,176, 9,187, 6,711, 508 and 73 violations after passes 0 to 4) | `make grt`, commit 13f78cc; `make route`, commit 00d4a0d |
 | scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk (padded build); shift simulation passes on the CI placement | `make scan` (chains) and `.ci/run` (shift), commit 13f78cc |
 | SLVT share | at most 32% | not yet measured on the routed block | |
 | static IR drop | at most 3% per rail | not yet measured | |
@@ -82,12 +82,12 @@ area, and was stopped. One free site beside every cell (commit 13f78cc)
 brought the densest bin at global route to 85.7% and the bins above 80% from
 40 to 10, at a cost in timing (WNS -26.0 ps, hold -9.14 ps at global route).
 Routing that build, with the router's passes bounded at 8
-(`ROUTE_END_ITER`), left 55,176, 9,187, 6,711 and 508 violations after its
-first four passes (66, 94, 71 and 57 minutes on 12 threads); the markers
-stay in the same crowded bins between the SRAM columns (after the fourth
-pass, 133 of the 508 lie in one 20 um bin beside a bank's pin edge;
-`runs/route_padded.txt`), and the run had not ended when this was
-written. The main tree's registers spread by 200 ps at SS on a clock-tree
+(`ROUTE_END_ITER`), left 55,176, 9,187, 6,711, 508 and 73 violations after
+its first five passes (66, 94, 71, 57 and 19 minutes on 12 threads); the
+markers stay in the same crowded bins between the SRAM columns (after the
+fifth pass, 28 and 22 of the 73 lie in two 20 um bins, one beside a bank's
+pin edge; `runs/route_padded.txt`), and the run had not ended when this
+was written. The main tree's registers spread by 200 ps at SS on a clock-tree
 database of the padded build's inputs (place and tree at 2 threads), above the 83 ps design goal; the 2,957
 registers without a leaf clock gate arrive 56 ps later on average than the
 30,077 behind one and hold most of the spread
