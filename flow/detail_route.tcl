@@ -18,8 +18,9 @@ if {$::env(ROUTE_END_ITER) ne ""} {
 }
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
+# The database is written before the open-net check, so that a route that
+# leaves nets open can still be read; the stage then fails all the same
+write_db $::env(ODB)
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-
-write_db $::env(ODB)
