@@ -202,6 +202,16 @@ the clock tree on.
      - 55,499 after pass 0 (136 min, 47.8 GB at its peak, up to 4 GB in swap; 13,401 end-of-line keep-outs, 8,143 rechecks and 3,942 shorts on M2), no database written
      - 479,440 components (with filler and decap)
      -
+   * - detailed routing pass 0 (``ROUTE_END_ITER`` 0, 12 threads), final, GDS and views, whole sign-off run with ``--record`` (8 cores), own checks
+     - a46aef3 (stage inputs up to global route as in 13f78cc); sign-off run with the pending rows of dc22944
+     - routed after pass 0, extracted, signed-off figures in ``runs/signoff.csv`` (``runs/signoff_dc22944.txt``, ``runs/route_pass0_a46aef3.txt``, ``runs/measure_final_dc22944.txt``)
+     - -18.6 at SS, extracted (22 endpoints; the flow's own extraction -18.62)
+     - -167.7
+     - -19.9 in both modes, 72 endpoints at FF
+     - none at global route (22.85%)
+     - 55,499 router violations after pass 0 (121 min, 47.8 GB peak with swap); sign-off: 33,282 rule violations and 5,563 shorts, no open; deck 1,051 markers in 15 rules on 180 of 900 windows; LVS 2,675 shorts
+     - 172,491 placed (taps, filler and macros aside); 116,781 at synthesis
+     - 26,301 (utilization 60.9% with the macros)
    * - clock tree, chains ordered by clock gate level (stitch not committed), 2 threads beside the router
      - 00d4a0d with flow/scan_stitch.tcl changed
      - clock tree, stopped in hold repair
