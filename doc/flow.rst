@@ -837,14 +837,15 @@ from the padded build (route stage of 00d4a0d):
        57 and 19 (55,176, 9,187, 6,711, 508 and 73 violations), then pass 5
 
 The same stages took 10 (cts) and 34 (grt) minutes on a later, less loaded
-machine. Detailed routing has not completed on any build so far; the first
-pass without cell padding is in ``runs/route_first_pass.txt``, and the
-first five passes of the padded build in ``runs/route_padded.txt``. Not run yet: extraction, the shift mode's slack, IR
-drop and every check of the full sign-off run on the routed block. The
-final and GDS scripts ran once on an unrouted clock-tree database: the final
-script wrote the database, DEF and netlist and stopped at extraction, which
-such a database cannot give, and the GDS script wrote a 291.6 um square top
-cell from that DEF. The view script, run on the same database without its
-``read_spef`` line, wrote the slow corner's Liberty, LEF and SDC views. The tree builder's ``-balance_levels`` is obsolete in this
+machine. On the build of commit a46aef3 (stage inputs up to global route
+as in 13f78cc), ``make signoff`` ran the route stage with
+``ROUTE_END_ITER`` = 0: pin access and track assignment took 2 minutes
+and pass 0 121 minutes at up to 47.8 GB with swap, and left 55,499
+violations (``runs/route_pass0_a46aef3.txt``), the same count as the
+build of a2fbed2. Final, GDS, the two timing views and the layout picture
+then took 15 minutes, and the whole sign-off run about 2 h 20 min on 8
+cores, its routing check last (``runs/signoff_dc22944.txt``). The flow's
+own extraction on the final database gave -18.62 ps setup, -19.90 ps hold
+and -179.27 ps TNS; sign-off's gave -18.6, -19.9 and -167.7 ps. The tree builder's ``-balance_levels`` is obsolete in this
 OpenROAD (CTS-0132); a trial with it gave exactly the arrivals of the
 default tree.
