@@ -553,14 +553,15 @@ reached from the ports:
 
 The test-mode part of ``reset_core`` reaches the bypass of the reset
 synchronizers, and the last frame of ``stalls`` the two tag bypasses of the
-slot tags. The sign-off's gate-level runs (``gatesim``) ran in a whole
-sign-off run on a final netlist written from the global-route database of
-the build of commit a2fbed2, before detailed routing: every run of the
-bench passed on the synthesized netlist and on that netlist, from three
-random starts and from all ones, in 28 minutes at 11 cores
-(``runs/signoff_grt_a2fbed2.txt``). They have not run on the netlist of a
-routed layout, which differs from that one by filler and decap cells only
-if the router changes no cell.
+slot tags. The sign-off's gate-level runs (``gatesim``) ran in the whole sign-off
+run on the routed block (run of commit dc22944 on the build of a46aef3,
+``runs/signoff_dc22944.txt``): every run of the bench passed on the
+synthesized netlist and on the final netlist of the routed layout, from
+three random starts and from all ones (24 of 24 items). They had passed
+before on a final netlist written from the global-route database of the
+build of commit a2fbed2 (``runs/signoff_grt_a2fbed2.txt``). On the same
+final netlist the scan shift passes through all 40 chains and the standby
+power ratio is 2.14% (``runs/measure_final_dc22944.txt``).
 
 Limits of the bench
 -------------------
