@@ -90,7 +90,9 @@ placement, macros, grid, power, ir, corners, parasitics, sdc, constrained,
 exceptions and goals; antenna is not applicable (the kit has no antenna
 rules). Its record item failed only because the row `ldc:record` was still
 in `signoff/pending` when `--record` wrote `runs/signoff.csv`; the row is
-removed since, and no run has been made after that. Open:
+removed since, and a later `signoff run --only size,placement,record`
+(not recorded) passed the record check on the five figures that those
+checks give. Open:
 
 - routing, drc and lvs: the router stops after pass 0, which leaves shorts
   and spacing violations (33,282 rule violations and 5,563 shorts in the
