@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 # Its memory should stay under 40 GB without swap. On this block it grows
 # through the first pass to 46 GB at 10 threads, and the padded build's
 # reached nearly the same at 12, so it runs with nothing else beside it.
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 14
 # The router runs its own schedule to convergence (it stops at no
 # violations, or after pass 64). A bound, counted from pass 0, can be set
 # for experiments only. The ECO stage fails on whatever violations remain.
