@@ -11,13 +11,45 @@ set_false_path -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set ::flow_dir [file dirname [info script]]
 set spef $::env(BUILD)/5_3_eco.spef
 
+# Extraction re-encodes the wires it reads without keeping their geometry
+# (see flow/extract.tcl), so each round extracts a copy of the database in a
+# session of its own and reads its SPEF here
 proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  set copy [file rootname $spef].odb
+  write_db $copy
+  exec env ODB_IN=$copy SPEF=$spef openroad -no_init -no_splash -exit -threads $::env(ROUTE_CORES) \
+    $::flow_dir/extract.tcl > [file rootname $spef].log 2>@1
+  file delete $copy
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+}
+
+# The router can stop on a pin that it finds no access point for, on nets
+# that the round did not touch: their wires are taken out too and the
+# router runs again, at most three times
+proc route_round {round} {
+  global block
+  for {set try 1} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS)/eco_drc_$round.rpt -verbose 1} message]} {
+      return
+    }
+    if {$try == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "ECO round $round, router run $try: $message"
+    }
+    if {[string match PIN/* $pin]} {
+      set net [[$block findBTerm [string range $pin 4 end]] getNet]
+    } else {
+      set net [[$block findITerm $pin] getNet]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::report "ECO round $round: no access point for $pin, wires of [$net getName] taken out, router again"
+  }
 }
 
 # Misses of each kind at either corner
@@ -93,10 +125,11 @@ while {[tcl::mathop::+ {*}$misses] > 0 && $round < $::env(ECO_ROUNDS)} {
   }
   utl::report "ECO round $round: [llength $touched] cells changed, [dict size $nets] nets to route again"
   global_route -end_incremental
+  route_round $round
 
+  # Decap and filler after routing, as in the route stage
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $::env(REPORTS)/eco_drc_$round.rpt -verbose 1
   extract $spef
   set misses [count_misses]
   utl::report "ECO round $round: [lindex $misses 0] setup, [lindex $misses 1] hold and [lindex $misses 2] slew or capacitance misses"

@@ -4,7 +4,9 @@ source [file dirname [info script]]/common.tcl
 read_db $::env(ODB_IN)
 stage_setup
 
-# Database and DEF before extraction, which drops the router's patches
+# Database, DEF and netlist before extraction, which re-encodes the wires
+# without keeping their geometry (see flow/extract.tcl); nothing is written
+# from this session after it
 write_db $::env(ODB)
 write_def $::env(DEF)
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(NETLIST)
