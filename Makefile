@@ -197,14 +197,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.key
 route: $(BUILD)/5_2_route.odb
 
 # Repair on the routed database, then the open misses fail the stage
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/hold_fix.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_route.odb $(REPORTS)/route_drc.rpt $(FLOW_LIBRARIES)
+ECO_INPUTS = flow/eco.sh flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_fix.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_route.odb $(REPORTS)/route_drc.rpt $(FLOW_LIBRARIES)
 
 $(BUILD)/eco.key: $(BUILD)/5_2_route.odb FORCE
 	$(call write_key,$(ECO_INPUTS),'$(OPENROAD_VERSION)' $(ROUTE_CORES) $(ECO_ROUNDS) $(HOLD_MARGIN_PS) '$(FILL_CELLS)' \
 	  '$(DONT_USE)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.key
-	ODB_IN=$(BUILD)/5_2_route.odb ODB=$@ $(TIME) $(LOGS)/5_3_eco.time $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
+	ODB_IN=$(BUILD)/5_2_route.odb ODB=$@ LOGS=$(LOGS) $(TIME) $(LOGS)/5_3_eco.time flow/eco.sh > $(LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -30 $(LOGS)/5_3_eco.log; exit 1; }
 
 .PHONY: eco

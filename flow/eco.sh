@@ -1,0 +1,62 @@
+#!/bin/bash
+# ECO stage: bounded rounds of repair on the routed database against its
+# extracted parasitics. Each step runs in an OpenROAD session of its own:
+# extraction (flow/extract.tcl), since it re-encodes the wires it reads;
+# counting and repair (flow/eco_repair.tcl); and detailed routing
+# (flow/eco_route.tcl), so that the router's memory is never added to the
+# timer's. The stage fails with the count of what is left.
+# Inputs from the environment: ODB_IN, ODB, BUILD, REPORTS, LOGS, ECO_ROUNDS,
+# ROUTE_CORES and the flow settings that common.tcl reads.
+set -euo pipefail
+flow=$(dirname "$0")
+openroad_run() {
+  local script=$1 log=$2
+  shift 2
+  if ! env "$@" openroad -no_init -no_splash -exit -threads "$ROUTE_CORES" "$flow/$script" > "$log" 2>&1; then
+    tail -30 "$log"
+    echo "ECO stage: $script failed, see $log" >&2
+    exit 1
+  fi
+}
+
+work=$BUILD/eco
+rm -rf "$work"
+mkdir -p "$work"
+database=$ODB_IN
+drc_report=$REPORTS/route_drc.rpt
+round=0
+while true; do
+  echo "ECO round $round: extraction of $database"
+  openroad_run extract.tcl "$LOGS/5_3_eco_extract_$round.log" ODB_IN="$database" SPEF="$work/$round.spef"
+  repair=$(( round < ECO_ROUNDS ? 1 : 0 ))
+  openroad_run eco_repair.tcl "$LOGS/5_3_eco_repair_$round.log" ODB_IN="$database" SPEF="$work/$round.spef" \
+    ROUND=$round REPAIR=$repair MISSES="$work/misses_$round" ODB="$work/repaired_$((round + 1)).odb"
+  read -r setup hold electrical < "$work/misses_$round"
+  echo "ECO round $round: $setup setup, $hold hold and $electrical slew or capacitance misses"
+  if [ $((setup + hold + electrical)) -eq 0 ] || [ "$repair" -eq 0 ]; then
+    break
+  fi
+  round=$((round + 1))
+  drc_report=$REPORTS/eco_drc_$round.rpt
+  openroad_run eco_route.tcl "$LOGS/5_3_eco_route_$round.log" ODB_IN="$work/repaired_$round.odb" \
+    ODB="$work/routed_$round.odb" DRC_REPORT="$drc_report"
+  database=$work/routed_$round.odb
+done
+
+# Violations that the last router run left: the route stage's when no round ran
+if [ ! -f "$drc_report" ]; then
+  echo "ECO stage: no router report $drc_report" >&2
+  exit 1
+fi
+violations=$(grep -c '^violation type:' "$drc_report" || true)
+echo "ECO stage after $round rounds: $setup setup, $hold hold, $electrical slew or capacitance misses and $violations routing violations"
+# The stage's database is written only when nothing is left, so that make
+# never takes a failed stage for a finished one; otherwise the last routed
+# database stays beside it for reading
+if [ $((setup + hold + electrical + violations)) -ne 0 ]; then
+  cp "$database" "${ODB%.odb}_failed.odb"
+  echo "ECO stage: misses remain; the last database is ${ODB%.odb}_failed.odb" >&2
+  exit 1
+fi
+rm -f "${ODB%.odb}_failed.odb"
+cp "$database" "$ODB"
