@@ -612,7 +612,7 @@ stage writes the violation report after every pass, and ``flow/drc_map.py``
 counts its markers by type, layer and 20 um bin.
 
 Detailed routing is the one stage that scales with threads, so it takes
-``ROUTE_CORES`` (10) of its own and runs alone. Its memory must stay at or
+``ROUTE_CORES`` (14) of its own and runs alone. Its memory must stay at or
 under 40 GB with no swap. The padded build's router peaked at 47.8 GB on 12
 threads with up to 10 GB in swap, and on the build of commit 19df3e8 it
 held 15.7 GB at 10% of its first pass, 42.9 GB at 60% and 46.8 GB at 70%.
@@ -625,8 +625,14 @@ same memory and ran 2.5 times slower, and decap and filler after routing
 saved 1.4 GB before the pass but not the growth. Run again with nothing
 beside it, the first pass peaked at 46.3 GB and the second at 47.3 GB,
 without using swap, and the memory was not released between passes
-(``runs/route_caecd00.rst``). The 40 GB aim is not met, and the route
-stage can share the machine with nothing of size.
+(``runs/route_caecd00.rst``). The router holds the workers of a whole
+batch of regions at once, up to 1,024 of them (the default batch size of
+OpenROAD's router configuration, which no command sets), and each keeps its
+routing graph until the batch ends. Its memory therefore follows the
+regions' contents, not the thread count, which is why 10 and 12 threads
+peaked alike, and the route stage runs on 14 of the 15 cores
+(``ROUTE_CORES``). The 40 GB aim is not met, and the route stage can share
+the machine with nothing of size.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make
@@ -674,16 +680,37 @@ on 8 threads:
 ECO stage
 ~~~~~~~~~
 
-``flow/eco.tcl`` runs between the route and final stages on the routed
-database. It extracts with the platform's RC rules and reads the parasitics
-of both corners, counts setup, hold, slew and capacitance misses, and
-repairs them in at most ``ECO_ROUNDS`` (2) rounds: fillers out, incremental
-global routing, ``repair_design``, setup and hold repair, legalization with
-every unchanged cell locked, the wires of each changed net removed,
-incremental routing of what changed, fillers back, and extraction again.
-It writes ``5_3_eco.odb`` and then fails with the count of misses and
-router violations left, so that every fix of the last violations is a
-scripted step that make rebuilds, never a hand edit of a database.
+``flow/eco.sh`` runs between the route and final stages on the routed
+database, in at most ``ECO_ROUNDS`` (2) rounds, each step in an OpenROAD
+session of its own:
+
+1. ``flow/extract.tcl`` extracts a copy of the routed database with the
+   platform's RC rules. Extraction re-encodes the wires it reads without
+   keeping their geometry (OpenROAD issue 11471 shows a clean route with
+   599 rule violations after it), so no database that is routed on or
+   written again is ever extracted in the same session; the final stage
+   likewise writes its database, DEF and netlist before it extracts.
+2. ``flow/eco_repair.tcl`` reads the parasitics at both corners and counts
+   setup and hold misses (both modes, since ``scan_en`` is left free) and
+   slew and capacitance misses. When misses remain and rounds are left it
+   takes the fillers out, starts incremental global routing, runs
+   ``repair_design`` and setup and hold repair, legalizes with every
+   unchanged cell locked, takes out the wires of every net whose pins,
+   cells, places or orientations changed (pin swaps, cloned gates and
+   removed buffers change a net without a new cell on it), and routes
+   those nets globally.
+3. ``flow/eco_route.tcl`` runs the detailed router on that database alone,
+   so that its memory is never added to the timer's, and places decap and
+   filler after it as the route stage does. When the router stops on a pin
+   without an access point it takes that net's wires out too and runs
+   again, up to three times.
+
+The stage fails with the count of setup, hold, slew and capacitance misses
+and router violations left, and writes ``5_3_eco.odb`` only when nothing is
+left, so that make never takes a failed stage for a finished one; the last
+database then stays beside it as ``5_3_eco_failed.odb`` for reading. Every
+fix of the last violations is a scripted step that make rebuilds, never a
+hand edit of a database.
 
 Constraints
 -----------
