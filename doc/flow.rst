@@ -627,7 +627,8 @@ beside it, the first pass peaked at 46.3 GB and the second at 47.3 GB,
 without using swap, and the memory was not released between passes
 (``runs/route_caecd00.rst``). The router holds the workers of a whole
 batch of regions at once, up to 1,024 of them (the default batch size of
-OpenROAD's router configuration, which no command sets), and each keeps its
+OpenROAD's router configuration, which none of detailed_route's options
+sets), and each keeps its
 routing graph until the batch ends. Its memory therefore follows the
 regions' contents, not the thread count, which is why 10 and 12 threads
 peaked alike, and the route stage runs on 14 of the 15 cores
