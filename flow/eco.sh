@@ -38,8 +38,27 @@ while true; do
   fi
   round=$((round + 1))
   drc_report=$REPORTS/eco_drc_$round.rpt
-  openroad_run eco_route.tcl "$LOGS/5_3_eco_route_$round.log" ODB_IN="$work/repaired_$round.odb" \
-    ODB="$work/routed_$round.odb" DRC_REPORT="$drc_report"
+  # A pin without an access point stops the router (DRT-1231, see
+  # flow/eco_route.tcl): its net is unrouted and the router runs again,
+  # at most four times a round
+  unroute=$work/unroute_$round.txt
+  : > "$unroute"
+  for try in 1 2 3 4 5; do
+    log=$LOGS/5_3_eco_route_${round}_$try.log
+    if env ODB_IN="$work/repaired_$round.odb" ODB="$work/routed_$round.odb" DRC_REPORT="$drc_report" \
+         UNROUTE_FILE="$unroute" openroad -no_init -no_splash -exit -threads "$ROUTE_CORES" \
+         "$flow/eco_route.tcl" > "$log" 2>&1; then
+      break
+    fi
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log" | head -1)
+    if [ -z "$pin" ] || [ "$try" -eq 5 ]; then
+      tail -30 "$log"
+      echo "ECO stage: eco_route.tcl failed, see $log" >&2
+      exit 1
+    fi
+    echo "ECO round $round, router run $try: no access point on $pin; its net is routed anew"
+    printf '%s\n' "$pin" >> "$unroute"
+  done
   database=$work/routed_$round.odb
 done
 

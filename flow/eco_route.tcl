@@ -5,27 +5,32 @@ read_db $::env(ODB_IN)
 stage_setup
 set block [ord::get_db_block]
 
-# The router can stop on a pin that it finds no access point for, on nets
-# that the round did not touch: that net's wires are taken out too and the
-# router runs again, at most three times
-for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $::env(DRC_REPORT) -verbose 1} message]} {
-    break
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the round did not touch, and its error names only the code.
+# flow/eco.sh then reads the pin from the log and runs this session again
+# with that pin's net listed in UNROUTE_FILE: its wires are taken out here,
+# so that the router lays the net anew.
+if {[info exists ::env(UNROUTE_FILE)] && [file exists $::env(UNROUTE_FILE)]} {
+  set file [open $::env(UNROUTE_FILE)]
+  foreach pin [split [string trim [read $file]] \n] {
+    if {[string match PIN/* $pin]} {
+      set term [$block findBTerm [string range $pin 4 end]]
+    } else {
+      set term [$block findITerm $pin]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "no net on pin $pin"
+    }
+    set net [$term getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::report "Wires of [$net getName] taken out, since the router found no access point on $pin"
   }
-  if {$try == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error "router run $try: $message"
-  }
-  if {[string match PIN/* $pin]} {
-    set net [[$block findBTerm [string range $pin 4 end]] getNet]
-  } else {
-    set net [[$block findITerm $pin] getNet]
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  utl::report "No access point for $pin: wires of [$net getName] taken out, router again"
+  close $file
 }
+detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
