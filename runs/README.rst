@@ -322,6 +322,26 @@ the clock tree on.
      - 42,776 after pass 0 (51.7 min), 5,742 after pass 1 (54.3 min); 47.3 GB resident at most
      -
      -
+   * - the same on 14 threads, to the router's end (``runs/route_5fe2fac.rst``)
+     - 5fe2fac
+     - detailed routing, all 64 passes (61 to 64 skipped), database written
+     -
+     -
+     -
+     -
+     - 42,776, 5,742, 3,618, 112 and 4 after passes 0 to 4 (35.6, 41.8, 21.6, 10.5 and 1.2 min), the same 4 through pass 60; 131.7 min in all, 48.5 GB resident at most, no swap; the 4 are M4 spacing between each upper bank's lowest pin and the abutted bank below
+     - 136,258 nets, 272,273 decap and filler cells
+     -
+   * - ECO stage on that database, first try
+     - aca3218
+     - ECO round 1 stopped in the router's first pass (DRT-1231, a pin without an access point on a scan-enable net that the round did not touch)
+     - +3.82 before repair (extracted)
+     - 0
+     - -15.37 ps before repair, 8 endpoints below 0; 185 hold buffers added (3,949 hold cells in all)
+     -
+     - 129 pins over 320 ps of slew at SS before repair; repair_design buffered 6 nets with 7 buffers
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
