@@ -166,7 +166,11 @@ west. Both therefore face a 20 um channel between the columns, which holds the
 bank address and write-data registers and the per-bank texel selection. Lane
 1 is the mirror image. Banks 0 and 1 (the upper blocks of a tile) form the
 upper row and banks 2 and 3 the lower row, outer column first, so a fill
-writes one row at a time.
+writes one row at a time. The upper bank of a column stands two M4 pitches
+(96 nm) above the lower one: the SRAM's lowest pin lies 48 nm above its
+edge and its M4 obstruction covers the whole outline, next to which M4
+needs 72 nm, so abutted banks left four spacing violations that no route
+can clear (``runs/route_5fe2fac.rst``).
 
 The groups stand 168 um tall with their top 45 um below the core top. That
 north band holds the AXI register slice under the north pins, the decoders
@@ -813,7 +817,8 @@ shift simulation beside legalization, the early run and the floorplan check.
 to the floorplan and scan targets:
 
 * a square outline at the starting utilization,
-* macros inside the core, fixed, upright or mirrored only, not overlapping,
+* macros inside the core, fixed, upright or mirrored only, not overlapping
+  and at least 72 nm apart,
 * each bank group against its edge in two columns, pins towards a channel of
   the planned width, and the north band clear,
 * the mesh SRAMs above their lanes' banks with their pins towards the centre,
@@ -829,7 +834,8 @@ to the floorplan and scan targets:
 
 It ends with a line of passed and failed counts and exits non-zero on a
 failure. ``tests/cases/floorplan/broken_floorplan.tcl`` breaks a placed design
-in seven ways (a bank turned towards the core edge, a mesh SRAM rotated, an
+in eight ways (a bank turned towards the core edge, a bank moved up against
+the one above it, a mesh SRAM rotated, an
 AXI pin on the west edge, a flop inside a bank's halo, a scan flop cut off
 from ``scan_en``, the last flop of one chain fed from the last flop of
 another, and a chain cut short after a first stage). ``make check-floorplan`` runs the check on it as well, and that

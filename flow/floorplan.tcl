@@ -88,7 +88,13 @@ set macro_y_grid 0.048
 # a tile) form the upper row, 2 and 3 the lower row, outer column first.
 set bank_width 33.25
 set bank_height 84.0
-set group_bottom [snap [expr {$core_top - $::env(NORTH_BAND) - 2 * $bank_height}] $macro_y_grid]
+# The upper bank stands a gap above the lower one. Abutted, the upper
+# bank's lowest pin (rd_out[0], 48 nm above its edge) stood 48 nm from the
+# lower bank's M4 obstruction, where M4 next to a shape wider than 25 nm
+# needs 72 nm; the router kept those four spacing violations through every
+# pass. Two M4 pitches keep every shape of each bank 96 nm from the other.
+set bank_gap [expr {2 * $macro_y_grid}]
+set group_bottom [snap [expr {$core_top - $::env(NORTH_BAND) - 2 * $bank_height - $bank_gap}] $macro_y_grid]
 set inner_left [snap [expr {$core_left + $bank_width + $::env(BANK_CHANNEL)}] $macro_x_grid]
 set outer_right [snap [expr {$core_right - $bank_width}] $macro_x_grid]
 set inner_right [snap [expr {$outer_right - $::env(BANK_CHANNEL) - $bank_width}] $macro_x_grid]
@@ -104,7 +110,7 @@ foreach {lane columns} $lane_columns {
   }
   set outer_x [set [dict get $columns outer_x]]
   set inner_x [set [dict get $columns inner_x]]
-  set upper [expr {$group_bottom + $bank_height}]
+  set upper [expr {$group_bottom + $bank_height + $bank_gap}]
   place_macro_at [lindex $banks 0] $outer_x $upper [dict get $columns outer_orient]
   place_macro_at [lindex $banks 1] $inner_x $upper [dict get $columns inner_orient]
   place_macro_at [lindex $banks 2] $outer_x $group_bottom [dict get $columns outer_orient]

@@ -101,13 +101,27 @@ foreach inst $macros {
   }
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+    if {$other eq $inst} {
+      continue
+    }
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       lappend faults "[path $inst] overlaps [path $other]"
+      continue
+    }
+    # The SRAMs' pins lie within 48 nm of their outline, and their M4
+    # obstruction covers the whole outline: next to a shape that wide, M4
+    # needs 72 nm (the technology LEF's spacing table), so two macros
+    # stand at least that far apart
+    set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    set apart [expr {max($dx, $dy)}]
+    if {$apart < round(0.072 * $dbu) && [string compare [path $inst] [path $other]] < 0} {
+      lappend faults "[path $inst] stands [expr {round($apart * 1000.0 / $dbu)}] nm from [path $other], at least 72 nm needed"
     }
   }
 }
-result "macros: [llength $macros] inside the core, upright or mirrored, fixed, no overlap" $faults
+result "macros: [llength $macros] inside the core, upright or mirrored, fixed, no overlap, at least 72 nm apart" $faults
 
 # Bank groups
 # Lane 0 sits against the west edge and lane 1 against the east edge. The

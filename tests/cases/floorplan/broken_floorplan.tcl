@@ -2,6 +2,7 @@
 # design before the checks. Each fault below must be reported.
 # expect: outer bank
 # expect: has orientation R90
+# expect: at least 72 nm needed
 # expect: is not on the north edge
 # expect: lies in the halo of
 # expect: does not take scan_en
@@ -30,6 +31,24 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Lane 1's lower inner bank moved up against the bank above it
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [string match {g_lane?1?.*g_bank?3?*} [string map {\\ ""} [$inst getName]]]} {
+    set lower $inst
+  }
+}
+set above ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [[$inst getBBox] xMin] == [[$lower getBBox] xMin]
+      && [[$inst getBBox] yMin] > [[$lower getBBox] yMin]} {
+    set above $inst
+  }
+}
+set origin [$lower getLocation]
+$lower setPlacementStatus PLACED
+$lower setLocation [lindex $origin 0] [expr {[[$above getBBox] yMin] - [[$lower getMaster] getHeight]}]
+$lower setPlacementStatus FIRM
 
 # A mesh SRAM rotated
 set mesh [first_instance fakeram_256x64]
