@@ -342,6 +342,16 @@ the clock tree on.
      - 129 pins over 320 ps of slew at SS before repair; repair_design buffered 6 nets with 7 buffers
      -
      -
+   * - ECO stage again, the stopped net's wires taken out (``runs/eco_fc7234f.rst``)
+     - fc7234f
+     - ECO round 1, router run 2: pass 0 over the whole die (27.4 min), stopped at 30% of pass 1 to leave time for the sign-off timing checks; no ECO database
+     - as above
+     -
+     - as above
+     -
+     - 655 after pass 0, 536 at 30% of pass 1; 46 GB resident
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
