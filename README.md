@@ -8,7 +8,7 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Layout of ldc after detailed routing pass 0, with filler (build of commit a46aef3)](runs/ldc_route.png)
+![Layout of ldc routed to the router's end, with decap and filler; four spacing violations left at the bank pairs (route stage of commit 5fe2fac)](runs/ldc_route_5fe2fac.png)
 
 The block is **not signed off**. The RTL is frozen at commit 474edcd. The
 flow runs from synthesis through scan stitching, the clock tree, global
@@ -22,8 +22,16 @@ reordered by leaf. At the clock-tree stage the main tree spreads 68.9 ps at
 SS and 46.0 ps at FF (design goal 83.3 ps; 199.4 and 129.9 ps with the stock
 tree), hold repair adds 3,764 cells up to global route (about 30,000
 before), and the densest 10 um bin at global route holds 69.4% cell area
-(85.7% before). That build has not been routed to convergence yet, so
-every figure of the routed block below still comes from the old tree.
+(85.7% before). That build was routed to the router's end on 14 threads
+in 132 minutes (route stage of commit 5fe2fac, `runs/route_5fe2fac.rst`):
+42,776, 5,742, 3,618, 112 and 4 violations after passes 0 to 4, and the
+same 4 through the router's last pass. The four are M4 spacing between each
+upper tile-cache bank's lowest pin and the bank abutted below it, which no
+route can clear; the floorplan now leaves 96 nm between the banks (commit
+db5e303), a build that has not been routed yet. The ECO stage's first
+round on that routed database counted 0 setup, 8 hold and 129 slew misses
+and repaired them, but its router run, which sweeps the whole die as a full
+route does, did not finish within the session (`runs/eco_fc7234f.rst`).
 
 The last whole `signoff run --record` on a routed block (run of commit
 dc22944 on the build of a46aef3, `runs/signoff_dc22944.txt`, figures in
@@ -43,7 +51,7 @@ lvs, slack, clocks and electrical open, each with its figure and cause in
 | hold | met at FF | -19.9 ps in both modes (5 endpoints at SS, 8 at TT, 72 at FF), routed and extracted | `make signoff`, run of dc22944 (build of a46aef3), `signoff` slack |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
-| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7 (8,846 um on M7), power on M8 and M9; every net connected; 55,499 router violations after pass 0 (121 min), 33,282 rule violations and 5,563 shorts in sign-off's routing check; on an earlier host 73 violations after passes 0 to 4 | `make signoff`, run of dc22944 (build of a46aef3), `signoff` routing |
+| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7 (2,332 um on M7), power on M8 and M9; the router's own schedule to its end: 4 violations left (M4 spacing at the four abutted bank pairs, a floorplan fault since fixed), 131.7 min on 14 threads, 48.5 GB at its peak | `make route`, commit 5fe2fac (`runs/route_5fe2fac.rst`); sign-off's routing check not run on it |
 | scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk; shift simulation passes through every chain on the final netlist | `make scan` (chains), `make scan-shift-final`, run of dc22944 |
 | SLVT share | at most 32% | 0.7% of the cells on the routed block | `make vt-mix`, run of dc22944 (`runs/measure_final_dc22944.txt`) |
 | static IR drop | at most 3% per rail | 1.69% (11.8 mV), static, with ideal supplies on the 14 M9 pin shapes of each rail | `make signoff`, run of dc22944 (build of a46aef3), `signoff` ir |
@@ -78,12 +86,14 @@ SIGNOFF PASS signs the block off. The flow uses Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout as installed, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3. The
 GDS step needs a Python with the `klayout` module, named by `PYTHON_EXE`.
-Detailed routing runs on 10 threads (`ROUTE_CORES`). Its memory grows
-through the first pass to 46.3 GB resident and to 47.3 GB in the second
-(attempt 4 in `runs/route_caecd00.rst`), which a 48 GB machine holds
-without swap only with nothing else of size beside it. The aim of 40 GB is
-not met. On 10 threads the router held about what it held on 12 on the old
-build, and fewer threads have not been tried.
+Detailed routing runs on 14 threads (`ROUTE_CORES`). It held up to 48.5 GB
+resident on the route of commit 5fe2fac without using swap, which a 48 GB
+machine holds only with nothing else of size beside it; the ECO stage's
+router run holds the same. The aim of 40 GB is not met. The router keeps
+the routing graphs of a whole batch of up to 1,024 regions until the batch
+ends, so its memory follows the design, not the thread count (10, 12 and
+14 threads peaked alike); fewer threads, not tried, are not expected to
+lower it.
 
 ## Layout of the repository
 
@@ -110,25 +120,31 @@ applicable (the kit has no antenna rules). Its record item failed only
 because the row `ldc:record` was still in `signoff/pending` when `--record`
 wrote `runs/signoff.csv`; the row is removed since. Open:
 
-- routing, drc and lvs: that route stopped after the router's first pass
-  and left shorts and spacing violations (33,282 rule violations and 5,563
-  shorts in the routing check, 1,051 deck markers, 2,675 shorts in LVS).
-  The route stage now runs the router's own schedule, and the ECO stage
-  fails on any violation left. On the build of the new tree the router's
-  first pass took 52 minutes and left 42,776 violations (55,499 on the old
-  build), and the second 54 minutes and 5,742 (9,187 on the old build); the
-  run was stopped early in the third pass when the working session had to
-  end (`runs/route_caecd00.rst`), so that build has no routed database
-  yet, and the ECO stage has not run on one.
+- routing, drc and lvs: the last sign-off run on a routed block judged a
+  route stopped after the router's first pass (33,282 rule violations and
+  5,563 shorts in the routing check, 1,051 deck markers, 2,675 shorts in
+  LVS). The new tree's route ran the router's own schedule to its end and
+  left 4 violations (`runs/route_5fe2fac.rst`), all M4 spacing from each
+  upper bank's lowest pin to the bank abutted below it. The floorplan now
+  leaves 96 nm between the banks and the floorplan check holds macros
+  72 nm apart; that build has not been routed, and sign-off's routing,
+  drc and lvs checks have not run on a route of the new tree.
+- ECO stage: its first round on the routed tree counted and repaired (185
+  hold buffers, 7 slew buffers), but its router run sweeps the whole die
+  like a full route, about an hour a round, and did not finish within the
+  session (`runs/eco_fc7234f.rst`); the stage has not written a database.
 - slack, clocks and electrical: the figures of the last run belong to the
   old tree (setup -18.6 ps, hold -19.9 ps, port registers spread 89.7 ps,
   153 clock pins over 60 ps of slew at TT, 227 pins over 320 ps of slew at
   SS). The new tree meets setup (+0.41 ps) and hold (+4.74 ps) at global
   route on estimated parasitics; its routed figures are not measured.
-- memory: the router holds up to 47.3 GB against the aim of 40 GB (see
+- memory: the router holds up to 48.5 GB against the aim of 40 GB (see
   Tools).
-- release 1.0 is not made, since no build of the new tree has reached the
-  final stage.
+- a whole `make signoff` from an empty build folder within 6 hours has not
+  been shown: the route alone took 132 minutes and an ECO round about an
+  hour more.
+- release 1.0 is not made, since no build of the new tree has passed the
+  ECO stage.
 
 The first detailed routing (build of 19df3e8) ended its first pass with
 60,764 violations, mostly M2 and M3 pin access in 10 um bins of up to 96%
