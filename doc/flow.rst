@@ -678,9 +678,21 @@ on 8 threads:
    * - grt
      - 18.0
      - 4.5
-   * - route, first pass (attempt 4, commit bbc981d)
+   * - route, first pass (attempt 4, commit bbc981d, 10 threads)
      - 54
      - 46.3
+   * - route to the router's end (commit 5fe2fac, 14 threads)
+     - 131.7
+     - 48.5
+   * - ECO round 1 (commit fc7234f): extraction, then count and repair
+     - about 3 and 7
+     - 0.8 and 6.0 (sampled each minute)
+   * - ECO round 1: router, first pass over the whole die (not finished)
+     - 27.4 for the first pass
+     - 48.7 (sampled each minute)
+   * - final from the route stage's database, outside the flow
+     - 7.8
+     - 4.2
 
 ECO stage
 ~~~~~~~~~

@@ -11,7 +11,7 @@ Round 0: extraction and count
 
 Extraction of a copy of the routed database in a session of its own
 (``flow/extract.tcl``): 136,258 nets, 1,508,753 resistors, 2,103,286
-coupling capacitors, about 4 minutes. Counted at SS and FF with
+coupling capacitors, about 3 minutes and 0.8 GB. Counted at SS and FF with
 ``scan_en`` free, so that shift paths count too:
 
 .. list-table::
@@ -34,7 +34,7 @@ coupling capacitors, about 4 minutes. Counted at SS and FF with
      - 0
      -
 
-Repair (``flow/eco_repair.tcl``, about 6 minutes): ``repair_design``
+Repair (``flow/eco_repair.tcl``, about 7 minutes, 6.0 GB): ``repair_design``
 found 6 nets over their slew limit and added 7 buffers; setup repair found
 nothing; hold repair with the 5 ps margin found 204 endpoints under it and
 added 185 hold buffers (3,949 hold cells in all, against 3,764 up to
@@ -66,7 +66,7 @@ extraction shows whether the 129 pins are cured.
      - pass 0 over the whole die in 27.4 minutes, 655 violations (121
        shorts on M2, 91 on M3; 72 and 54 end-of-line keep-outs); pass 1
        again over the whole die, 536 violations at 30% after 8.8 minutes,
-       resident memory 46 GB as in the route stage. The run was stopped
+       resident memory up to 48.7 GB (sampled each minute) as in the route stage. The run was stopped
        there to leave the session's time to the sign-off timing checks of
        the routed database.
 
