@@ -349,7 +349,17 @@ the clock tree on.
      -
      - as above
      -
-     - 655 after pass 0, 536 at 30% of pass 1; 46 GB resident
+     - 655 after pass 0, 536 at 30% of pass 1; 48.7 GB resident
+     -
+     -
+   * - sign-off's slack, clocks, electrical and parasitics checks on a final database written outside the flow from the route stage's database (``runs/signoff_route_5fe2fac.txt``)
+     - 5fe2fac
+     - detailed routing (4 violations), no ECO round
+     - +3.8 at SS (TT +149, FF +218), both modes
+     - 0
+     - -12.8 ps at FF on 7 endpoints (SS -14.6 on 3, TT -11.1 on 2), both modes
+     -
+     - slew: 112 pins over 320 ps at SS, 75 at TT, 99 at FF; parasitics pass
      -
      -
 

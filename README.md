@@ -47,8 +47,8 @@ lvs, slack, clocks and electrical open, each with its figure and cause in
 | output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 474edcd |
 | misaligned layer 0 (limit of the cache geometry) | reported | 953 cycles | bench `workload_offset`, commit 474edcd |
 | layer turned by 90 degrees at 1.25 texels/pixel (limit of the cache geometry) | reported | 44.3 cycles per pixel (45,319 cycles for 1,024 pixels) | bench `rotated`, commit 26cc9bb |
-| clock | 833 ps at SS, 0.63 V, 100 C | WNS -18.6 ps, TNS -167.7 ps at SS (22 of 71,957 endpoints), routed after pass 0 and extracted; TT and FF and the shift mode pass | `make signoff`, run of dc22944 (build of a46aef3), `signoff` slack |
-| hold | met at FF | -19.9 ps in both modes (5 endpoints at SS, 8 at TT, 72 at FF), routed and extracted | `make signoff`, run of dc22944 (build of a46aef3), `signoff` slack |
+| clock | 833 ps at SS, 0.63 V, 100 C | WNS +3.8 ps at SS (TT +149 ps, FF +218 ps), met in both modes at every corner; new tree routed to the router's end, no ECO round, extracted by sign-off. Old tree, last whole run: -18.6 ps | `signoff run --only slack` on the route stage's database of 5fe2fac (`runs/signoff_route_5fe2fac.txt`); old tree: `make signoff`, run of dc22944 |
+| hold | met at FF | -12.8 ps at FF, -14.6 ps at SS, -11.1 ps at TT in both modes (7, 3 and 2 endpoints; worst scan_in[6] to a chain's first flop); the ECO stage's first round added 185 hold buffers for them, not yet routed. Old tree: -19.9 ps | `signoff run --only slack` on the route stage's database of 5fe2fac (`runs/signoff_route_5fe2fac.txt`); `runs/eco_fc7234f.rst` |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
 | outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.56 um2), 51.1% at synthesis | `make floorplan`, commit 474edcd |
 | routing layers | signals to M7, M8 and M9 power | signals on M2 to M7 (2,332 um on M7), power on M8 and M9; the router's own schedule to its end: 4 violations left (M4 spacing at the four abutted bank pairs, a floorplan fault since fixed), 131.7 min on 14 threads, 48.5 GB at its peak | `make route`, commit 5fe2fac (`runs/route_5fe2fac.rst`); sign-off's routing check not run on it |
@@ -58,7 +58,7 @@ lvs, slack, clocks and electrical open, each with its figure and cause in
 | standby power over four-layer power | at most 15% | 2.14% (standard cells 1.070 mW in standby against 49.929 mW on the workload, extracted parasitics, TT) | `make standby-power`, run of dc22944 (`runs/measure_final_dc22944.txt`) |
 | cells | about 117,000 in the plan after trial synthesis (first estimate 48,000); the sign-off's ceiling is 1.5 x 96,000 | 116,781 at synthesis; 134,285 placed at global route with the new tree (build of caecd00); 172,491 on the routed block of the old tree | `make grt`, build of caecd00; `make signoff`, run of dc22944 (build of a46aef3), `signoff` size and placement |
 | clock skew at the registers (design goal) | 83.3 ps (10% of the period) | new tree at the clock-tree stage, clock wires estimated on M5: main tree 68.9 ps at SS, 46.0 ps at FF, mean insertion 462.6 ps at SS; not yet measured routed. Old tree, routed and extracted: 176.8 ps at SS, 110.4 ps at FF, insertion 630.8 ps | `make clock-tree-cts`, build of caecd00 (`runs/clock_tree.rst`); `make clock-tree`, run of dc22944 (`runs/measure_final_dc22944.txt`) |
-| hold cells (design goal) | at most 5,000 from the clock tree on | 3,764 at global route (3,260 at the tree stage, 73 delay cells at failing pins, 431 after global routing); about 30,000 with the old tree | `make grt`, build of caecd00 |
+| hold cells (design goal) | at most 5,000 from the clock tree on | 3,764 through routing (3,260 at the tree stage, 73 delay cells at failing pins, 431 after global routing) and 3,949 after the ECO stage's first repair, whose routing did not finish; about 30,000 with the old tree | `make grt`, build of caecd00; `make route`, 5fe2fac; `runs/eco_fc7234f.rst` |
 | densest 10 um bin at global route (design goal) | at most 75% standard-cell area | 69.4% (none above 70%); 85.7% with the old tree | `make density`, build of caecd00 (`runs/density_grt_caecd00.txt`) |
 | port registers' clock spread | 41.65 ps (5% of the period) | 89.7 ps at SS, 270 of 688 core_clk port registers over | `make signoff`, run of dc22944 (build of a46aef3), `signoff` clocks |
 | DRC and LVS | no class of error beyond a stock block's | deck: 1,051 markers in 15 rules on 180 of 900 windows; LVS: 2,675 shorts, no open | `make signoff`, run of dc22944 (build of a46aef3), `signoff` drc and lvs |
@@ -133,11 +133,16 @@ wrote `runs/signoff.csv`; the row is removed since. Open:
   hold buffers, 7 slew buffers), but its router run sweeps the whole die
   like a full route, about an hour a round, and did not finish within the
   session (`runs/eco_fc7234f.rst`); the stage has not written a database.
-- slack, clocks and electrical: the figures of the last run belong to the
-  old tree (setup -18.6 ps, hold -19.9 ps, port registers spread 89.7 ps,
-  153 clock pins over 60 ps of slew at TT, 227 pins over 320 ps of slew at
-  SS). The new tree meets setup (+0.41 ps) and hold (+4.74 ps) at global
-  route on estimated parasitics; its routed figures are not measured.
+- slack and electrical: on the new tree routed to the router's end, before
+  any ECO round, sign-off's slack and electrical checks find setup met at
+  every corner (worst +3.8 ps at SS), hold short by up to 14.6 ps on 2 to 7
+  endpoints a corner (worst a scan input port), and 112 pins over 320 ps of
+  slew at SS (75 at TT, 99 at FF) on a few long nets
+  (`runs/signoff_route_5fe2fac.txt`). The ECO stage's first round repaired
+  both kinds, but its routing did not finish.
+- clocks: the port registers' spread and the clock slew at TT have not been
+  judged by sign-off on the new tree; the old tree's last run had the port
+  registers spread 89.7 ps (band 41.65 ps) and 153 clock pins over 60 ps.
 - memory: the router holds up to 48.5 GB against the aim of 40 GB (see
   Tools).
 - a whole `make signoff` from an empty build folder within 6 hours has not
