@@ -359,7 +359,7 @@ the clock tree on.
      - 0
      - -12.8 ps at FF on 7 endpoints (SS -14.6 on 3, TT -11.1 on 2), both modes
      -
-     - slew: 112 pins over 320 ps at SS, 75 at TT, 99 at FF; parasitics pass
+     - slew: 112 pins over 320 ps at SS, 75 at TT, 99 at FF; parasitics pass; clocks: every clock item passes (16 of 16), the check failing only on its now empty pending row
      -
      -
 

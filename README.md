@@ -60,7 +60,7 @@ lvs, slack, clocks and electrical open, each with its figure and cause in
 | clock skew at the registers (design goal) | 83.3 ps (10% of the period) | new tree at the clock-tree stage, clock wires estimated on M5: main tree 68.9 ps at SS, 46.0 ps at FF, mean insertion 462.6 ps at SS; not yet measured routed. Old tree, routed and extracted: 176.8 ps at SS, 110.4 ps at FF, insertion 630.8 ps | `make clock-tree-cts`, build of caecd00 (`runs/clock_tree.rst`); `make clock-tree`, run of dc22944 (`runs/measure_final_dc22944.txt`) |
 | hold cells (design goal) | at most 5,000 from the clock tree on | 3,764 through routing (3,260 at the tree stage, 73 delay cells at failing pins, 431 after global routing) and 3,949 after the ECO stage's first repair, whose routing did not finish; about 30,000 with the old tree | `make grt`, build of caecd00; `make route`, 5fe2fac; `runs/eco_fc7234f.rst` |
 | densest 10 um bin at global route (design goal) | at most 75% standard-cell area | 69.4% (none above 70%); 85.7% with the old tree | `make density`, build of caecd00 (`runs/density_grt_caecd00.txt`) |
-| port registers' clock spread | 41.65 ps (5% of the period) | 89.7 ps at SS, 270 of 688 core_clk port registers over | `make signoff`, run of dc22944 (build of a46aef3), `signoff` clocks |
+| port registers' clock spread | 41.65 ps (5% of the period) | within the band, as every other item of sign-off's clocks check (16 of 16, both modes, every corner, clock slew at TT within 60 ps included), on the new tree routed to the router's end; old tree: 89.7 ps at SS, 270 of 688 over | `signoff run --only clocks` on the route stage's database of 5fe2fac (`runs/signoff_route_5fe2fac.txt`); old tree: run of dc22944 |
 | DRC and LVS | no class of error beyond a stock block's | deck: 1,051 markers in 15 rules on 180 of 900 windows; LVS: 2,675 shorts, no open | `make signoff`, run of dc22944 (build of a46aef3), `signoff` drc and lvs |
 | power on the workload | reported | 105.6 mW (macros 55.3 mW, clock 19.8 mW, leakage 1.5 mW) | `make signoff`, run of dc22944 (build of a46aef3), `signoff` power |
 
@@ -140,9 +140,10 @@ wrote `runs/signoff.csv`; the row is removed since. Open:
   slew at SS (75 at TT, 99 at FF) on a few long nets
   (`runs/signoff_route_5fe2fac.txt`). The ECO stage's first round repaired
   both kinds, but its routing did not finish.
-- clocks: the port registers' spread and the clock slew at TT have not been
-  judged by sign-off on the new tree; the old tree's last run had the port
-  registers spread 89.7 ps (band 41.65 ps) and 153 clock pins over 60 ps.
+- clocks: sign-off's clocks check passes every item on the new tree routed
+  to the router's end (port registers within the 41.65 ps band, clock slew
+  at TT within 60 ps, both modes, every corner), so its pending row is
+  removed; a whole run has yet to confirm it on an ECO'd build.
 - memory: the router holds up to 48.5 GB against the aim of 40 GB (see
   Tools).
 - a whole `make signoff` from an empty build folder within 6 hours has not
