@@ -108,7 +108,11 @@ HOLD_MARGIN_PS = 5
 # the routed figures that set them. Hold keeps HOLD_MARGIN_PS: at 10 ps,
 # 2,807 endpoints fell under it against 444 at 5, and the few functional
 # paths that routing takes below zero go to the ECO stage's swaps.
-GRT_SLEW_MARGIN = 20
+# Slew: on the routed build of 67e2bdc, 18 pins that this repair had left
+# under 256 ps (a 20% margin) read up to 361 ps extracted at SS, 41% more
+# (scan-enable leaf nets of 32 pins and two long buffered nets). 30% keeps
+# pins under 224 ps, whose 41% growth stays within the 320 ps limit.
+GRT_SLEW_MARGIN = 30
 GRT_SETUP_MARGIN_PS = 5
 PORT_HOLD_MARGIN_PS = 40
 # Distance of each tie cell from the pin it holds, at global routing
