@@ -19,6 +19,12 @@ ECO_ROUNDS = 2
 # A swap between threshold-voltage flavours in the ECO stage leaves at least
 # this much slack of the other kind at the cell's output
 VT_SWAP_GUARD_PS = 20
+# Clock skew trim ahead of the ECO rounds (flow/skew_trim.tcl): the main
+# tree's registers brought within this spread at SS by the leaf gates'
+# flavours, 5.3 ps inside the design goal of 83.3 ps (10% of the period)
+# for what the ECO rounds' repairs and the final extraction move
+CLOCK_TRIM_GOAL_PS = 78
+CLOCK_TRIM_ROUNDS = 4
 
 # Libraries
 VT_LIST = L R SL

@@ -24,10 +24,22 @@ rm -rf "$work"
 mkdir -p "$work"
 database=$ODB_IN
 drc_report=$REPORTS/route_drc.rpt
+
+# Clock skew trim by the leaf gates' flavours (flow/skew_trim.tcl). It
+# changes no wire, so round 0 reads the extraction that it read.
+echo "Clock skew trim: extraction of $database"
+openroad_run extract.tcl "$LOGS/5_3_eco_extract_0.log" ODB_IN="$database" SPEF="$work/0.spef"
+openroad_run skew_trim.tcl "$LOGS/5_3_eco_skew_trim.log" ODB_IN="$database" SPEF="$work/0.spef" \
+  ODB="$work/trimmed.odb"
+grep '^Clock skew trim' "$LOGS/5_3_eco_skew_trim.log"
+database=$work/trimmed.odb
+
 round=0
 while true; do
-  echo "ECO round $round: extraction of $database"
-  openroad_run extract.tcl "$LOGS/5_3_eco_extract_$round.log" ODB_IN="$database" SPEF="$work/$round.spef"
+  if [ ! -f "$work/$round.spef" ]; then
+    echo "ECO round $round: extraction of $database"
+    openroad_run extract.tcl "$LOGS/5_3_eco_extract_$round.log" ODB_IN="$database" SPEF="$work/$round.spef"
+  fi
   repair=$(( round < ECO_ROUNDS ? 1 : 0 ))
   openroad_run eco_repair.tcl "$LOGS/5_3_eco_repair_$round.log" ODB_IN="$database" SPEF="$work/$round.spef" \
     ROUND=$round REPAIR=$repair MISSES="$work/misses_$round" ODB="$work/repaired_$((round + 1)).odb" \

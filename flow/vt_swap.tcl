@@ -160,3 +160,125 @@ proc vt_repair {kind guard_ps max_rounds} {
   }
   return $swaps
 }
+
+# Clock skew trim by the flavour of the leaf clock gates
+#
+# On the routed and extracted tree of the build of 67e2bdc the main tree's
+# registers spread 87.4 ps at SS (424.0 to 511.4 ps) against the design
+# goal of 83.3 ps: 18 leaf gates under a few late leaf buffers made the
+# late tail and three gates the early one, each within 2 ps across its own
+# registers. A gate's flavour moves all its registers together, and no
+# wire changes. Each round takes the window of goal_ps around the middle
+# of the registers' spread at SS, makes every gate whose registers end
+# after it one flavour faster and every gate whose registers start before
+# it one flavour slower, each gate in one direction only, and times again.
+# Returns the number of swaps.
+
+# Leaf gates of the main tree: the clock gates that the root gate's output
+# reaches through buffers and inverters, with the clock pins under each
+proc vt_main_leaf_gates {root_gate_name} {
+  set root [get_cells $root_gate_name]
+  if {[llength $root] != 1} {
+    utl::error FLW 23 "no root clock gate $root_gate_name"
+  }
+  set gates {}
+  set nets [list [get_nets -of_objects [get_pins -of_objects $root -filter "direction==output"]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      if {[string match ICG* $master]} {
+        set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+        lappend gates [list $cell $sinks]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [llength $output] == 1 && [llength [get_nets -quiet -of_objects $output]]} {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $gates
+}
+
+# Earliest and latest arrival over a gate's clock pins: arrival_max_rise
+# reads the slow corner, arrival_min_rise the fast one
+proc vt_gate_arrivals {sinks property} {
+  set low 1e9
+  set high -1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin $property]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  list $low $high
+}
+
+proc vt_tree_spread {gates property} {
+  set low 1e9
+  set high -1e9
+  foreach gate $gates {
+    lassign [vt_gate_arrivals [lindex $gate 1] $property] gate_low gate_high
+    set low [expr {min($low, $gate_low)}]
+    set high [expr {max($high, $gate_high)}]
+  }
+  list $low $high
+}
+
+proc vt_trim_clock_skew {root_gate_name goal_ps max_rounds} {
+  set gates [vt_main_leaf_gates $root_gate_name]
+  if {![llength $gates]} {
+    utl::error FLW 24 "no leaf clock gate under $root_gate_name"
+  }
+  set moved {}
+  set swaps 0
+  for {set round 0} {$round <= $max_rounds} {incr round} {
+    lassign [vt_tree_spread $gates arrival_max_rise] low high
+    lassign [vt_tree_spread $gates arrival_min_rise] fast_low fast_high
+    utl::report [format "Clock skew trim, round %d: %d leaf gates, registers %.1f to %.1f ps at SS (spread %.1f), %.1f to %.1f ps at FF (spread %.1f)" \
+                   $round [llength $gates] $low $high [expr {$high - $low}] $fast_low $fast_high [expr {$fast_high - $fast_low}]]
+    if {$high - $low <= $goal_ps || $round == $max_rounds} {
+      break
+    }
+    set middle [expr {($high + $low) / 2.0}]
+    set picks {}
+    foreach gate $gates {
+      lassign $gate cell sinks
+      lassign [vt_gate_arrivals $sinks arrival_max_rise] gate_low gate_high
+      set name [get_full_name $cell]
+      if {$gate_high > $middle + $goal_ps / 2.0} {
+        set step -1
+      } elseif {$gate_low < $middle - $goal_ps / 2.0} {
+        set step 1
+      } else {
+        continue
+      }
+      if {[dict exists $moved $name] && [dict get $moved $name] != $step} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set twin [vt_twin $master $step]
+      if {$twin eq ""} {
+        continue
+      }
+      lappend picks [list $cell $name $master $twin $step]
+    }
+    foreach pick $picks {
+      lassign $pick cell name master twin step
+      if {![vt_same_shapes $master $twin]} {
+        utl::error FLW 25 "$master and $twin differ in pins or obstructions"
+      }
+      replace_cell $cell [lindex [get_lib_cells $twin] 0]
+      dict set moved $name $step
+      utl::report "Clock skew trim: $name $master -> $twin"
+    }
+    if {![llength $picks]} {
+      break
+    }
+    incr swaps [llength $picks]
+  }
+  return $swaps
+}
