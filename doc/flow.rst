@@ -736,8 +736,23 @@ ECO stage
 
 ``flow/eco.sh`` runs between the route and final stages on the routed
 database, in at most ``ECO_ROUNDS`` (2) rounds, each step in an OpenROAD
-session of its own:
+session of its own, after one clock skew trim:
 
+0. ``flow/skew_trim.tcl`` reads the first extraction at both corners and
+   moves leaf clock gates between flavours until the main tree's registers
+   spread at most ``CLOCK_TRIM_GOAL_PS`` (78 ps, 5.3 ps inside the design
+   goal of 83.3) at SS. Each round takes the window of that width around
+   the middle of the spread and makes every gate whose registers end after
+   it one flavour faster and every gate whose registers start before it one
+   flavour slower, each gate in one direction only, for at most
+   ``CLOCK_TRIM_ROUNDS`` (4) rounds. The registers under one gate sit
+   within 2 ps of each other, so a gate moves them together, and no wire
+   changes, so round 0 reads the same extraction. On the trial final of the
+   route of the build of 67e2bdc (``runs/skew_trim_route_67e2bdc.txt``) the
+   spread was 87.4 ps at SS, made by 18 gates under a few late leaf buffers
+   and three early gates; 6 gates to SLVT and 2 to RVT in one round took it
+   to 77.0 ps at SS and from 62.3 to 58.5 ps at FF, with the worst setup and
+   hold slack unchanged.
 1. ``flow/extract.tcl`` extracts a copy of the routed database with the
    platform's RC rules. Extraction re-encodes the wires it reads without
    keeping their geometry (OpenROAD issue 11471 shows a clean route with
