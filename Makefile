@@ -200,7 +200,7 @@ route: $(BUILD)/5_2_route.odb
 ECO_INPUTS = flow/eco.sh flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_fix.tcl flow/vt_swap.tcl flow/skew_trim.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_route.odb $(REPORTS)/route_drc.rpt $(FLOW_LIBRARIES)
 
 $(BUILD)/eco.key: $(BUILD)/5_2_route.odb FORCE
-	$(call write_key,$(ECO_INPUTS),'$(OPENROAD_VERSION)' $(ROUTE_CORES) $(ECO_ROUNDS) $(HOLD_MARGIN_PS) $(VT_SWAP_GUARD_PS) $(CLOCK_TRIM_GOAL_PS) $(CLOCK_TRIM_ROUNDS) '$(FILL_CELLS)' \
+	$(call write_key,$(ECO_INPUTS),'$(OPENROAD_VERSION)' $(ROUTE_CORES) $(ECO_ROUNDS) $(ECO_SLEW_BUFFER) $(HOLD_MARGIN_PS) $(VT_SWAP_GUARD_PS) $(CLOCK_TRIM_GOAL_PS) $(CLOCK_TRIM_ROUNDS) '$(FILL_CELLS)' \
 	  '$(DONT_USE)' $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.key

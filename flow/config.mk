@@ -16,6 +16,9 @@ ROUTE_CORES ?= 14
 ROUTE_END_ITER ?=
 # Bounded repair rounds on the routed database
 ECO_ROUNDS = 2
+# Buffer that the ECO stage puts on a net whose extracted slew or
+# capacitance is over the limit, at the centroid of its loads
+ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 # A swap between threshold-voltage flavours in the ECO stage leaves at least
 # this much slack of the other kind at the cell's output
 VT_SWAP_GUARD_PS = 20

@@ -56,6 +56,63 @@ proc net_states {} {
   return $states
 }
 
+# Nets with a pin over its slew or capacitance limit in the extracted
+# parasitics get a buffer at the centroid of their loads, driving all of
+# them. repair_design judges a net by its own wire estimate, which reads a
+# routed detour short: on the build of 190d79c it left the same 7 pins over
+# its limit in each round. Clock nets are counted and left to the tree.
+proc buffer_violating_nets {cell} {
+  global block
+  tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  set clock 0
+  foreach line [split $checks \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      utl::error FLW 26 "ECO slew repair: no pin or port $name in the report line '$line'"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock
+      utl::warn FLW 27 "ECO slew repair: $name is on the clock net [$net getName], left to the tree"
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set added 0
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      utl::error FLW 28 "ECO slew repair: net $name has no placed load"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / [$block getDbUnitsPerMicron]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
+      -buffer_name eco_slew_$::env(ROUND)_$added -net_name eco_slew_net_$::env(ROUND)_$added
+    utl::report "ECO slew repair: net $name buffered by eco_slew_$::env(ROUND)_$added at ([format %.2f $x], [format %.2f $y]) um, [llength $xs] loads"
+    incr added
+  }
+  utl::report "ECO slew repair: $added nets buffered, $clock clock pins left"
+  return $added
+}
+
 set misses [count_misses]
 lassign $misses setup hold electrical
 utl::report "ECO round $::env(ROUND), before repair: $setup setup, $hold hold and $electrical slew or capacitance misses"
@@ -105,6 +162,7 @@ global_route -start_incremental
 # Only the kinds that still miss are repaired, so that a round with slew
 # misses alone adds no hold buffers to the cells that the router must reach
 if {$electrical} {
+  buffer_violating_nets $::env(ECO_SLEW_BUFFER)
   repair_design
 }
 if {$setup} {
