@@ -56,13 +56,18 @@ proc net_states {} {
   return $states
 }
 
-# Nets with a pin over its slew or capacitance limit in the extracted
-# parasitics get a buffer at the centroid of their loads, driving all of
-# them. repair_design judges a net by its own wire estimate, which reads a
-# routed detour short: on the build of 190d79c it left the same 7 pins over
-# its limit in each round. Clock nets are counted and left to the tree.
+# Pins over their slew or capacitance limit in the extracted parasitics get
+# a repeater. repair_design judges a net by its own wire estimate, which
+# reads a routed detour short: on the build of 190d79c it left the same 7
+# pins over in each round, the far scan-enable pins of leaf clock gates on
+# a net of 50 loads that spans 80 um from its BUFx24. The loads that are
+# over get a buffer of their own halfway between the driver and their
+# centroid, so that both wires are about half as long; a net whose driver
+# is over gets one at the centroid of all its loads. Clock nets are counted
+# and left to the tree.
 proc buffer_violating_nets {cell} {
   global block
+  set dbu [$block getDbUnitsPerMicron]
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators}
   set nets {}
   set clock 0
@@ -83,30 +88,70 @@ proc buffer_violating_nets {cell} {
       utl::warn FLW 27 "ECO slew repair: $name is on the clock net [$net getName], left to the tree"
       continue
     }
-    dict set nets [$net getName] $net
+    set key [$net getName]
+    if {![dict exists $nets $key]} {
+      dict set nets $key {}
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend nets $key [get_full_name $pin]
+    } else {
+      dict set nets $key driver
+    }
   }
   set added 0
-  dict for {name net} $nets {
+  dict for {name over} $nets {
+    set net [$block findNet $name]
+    set driver {}
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
       lassign [$iterm getAvgXY] ok x y
-      if {$ok} {
+      if {!$ok} {
+        utl::error FLW 28 "ECO slew repair: [[$iterm getInst] getName] on net $name is not placed"
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
         lappend xs $x
         lappend ys $y
       }
     }
-    if {![llength $xs]} {
-      utl::error FLW 28 "ECO slew repair: net $name has no placed load"
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list $x $y]
+      } else {
+        lappend xs $x
+        lappend ys $y
+      }
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / [$block getDbUnitsPerMicron]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / [$block getDbUnitsPerMicron]}]
-    insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
-      -buffer_name eco_slew_$::env(ROUND)_$added -net_name eco_slew_net_$::env(ROUND)_$added
-    utl::report "ECO slew repair: net $name buffered by eco_slew_$::env(ROUND)_$added at ([format %.2f $x], [format %.2f $y]) um, [llength $xs] loads"
+    set buffer eco_slew_$::env(ROUND)_$added
+    set wire eco_slew_net_$::env(ROUND)_$added
+    if {[lsearch -exact $over driver] >= 0 || ![llength $driver]} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -location $location \
+        -buffer_name $buffer -net_name $wire
+      set what "all [llength $xs] loads"
+    } else {
+      set xs {}
+      set ys {}
+      foreach pin $over {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+      lassign $driver x0 y0
+      set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
+      set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
+      set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $over] -location $location \
+        -buffer_name $buffer -net_name $wire
+      set what "[llength $over] loads over the limit"
+    }
+    utl::report "ECO slew repair: net $name, $what, buffered by $buffer at ([format %.2f [lindex $location 0]], [format %.2f [lindex $location 1]]) um"
     incr added
   }
   utl::report "ECO slew repair: $added nets buffered, $clock clock pins left"
