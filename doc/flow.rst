@@ -660,8 +660,47 @@ the machine with nothing of size.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make
-stage-times`` lists them. From an empty build folder of commit caecd00
-on 8 threads:
+stage-times`` lists them. From an empty build folder on the current host,
+synthesis to route at commit c855abb and the ECO stage at f7fd743 (the
+same stage inputs through route; ``runs/build_f7fd743.rst``), 8 threads
+and 14 for the routers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - peak memory (GB)
+   * - synth
+     - 1.7
+     - 0.6
+   * - floorplan, pdn
+     - 0.6 and 0.2
+     - 1.2 and 0.9
+   * - grid check, each of VDD and VSS
+     - 0.8
+     - 2.1
+   * - global, scan, place
+     - 4.2, 0.2 and 1.6
+     - 1.4, 0.7 and 1.5
+   * - cts
+     - 9.1
+     - 3.1
+   * - grt
+     - 30.9
+     - 5.0
+   * - route (router's own schedule, stopped at 0 violations after pass 6)
+     - 57.4
+     - 48.9, no swap in use at its end
+   * - eco (skew trim, two rounds, one router run over the whole die)
+     - 46.6
+     - 48.9
+
+The same stage inputs took 48.4 minutes for grt and 138.5 for route on the
+earlier host (build of 190d79c), with the same counts at every step.
+
+Earlier builds, from an empty build folder of commit caecd00 on 8 threads
+and later stages as named:
 
 .. list-table::
    :header-rows: 1
