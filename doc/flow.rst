@@ -814,8 +814,15 @@ session of its own, after one clock skew trim:
    took 20 s and cleared the SRAM-input hold misses at FF (the launching
    registers to RVT), and left the two scan-input paths at -9.3 and -2.0 ps,
    which have no swappable cell left. Otherwise it
-   takes the fillers out, starts incremental global routing, runs
-   ``repair_design`` and setup and hold repair, legalizes with every
+   takes the fillers out, starts incremental global routing, buffers the
+   pins that the extracted parasitics show over their slew or capacitance
+   limit (``ECO_SLEW_BUFFER``, a BUFx12f: the loads over the limit get one
+   halfway between their driver and their centroid, a net whose driver is
+   over gets one at the centroid of all its loads, and clock nets are
+   counted and left), then runs ``repair_design``, which judges a net by
+   its own wire estimate and alone left the same 7 pins over in every
+   round on the build of 190d79c (``runs/build_f7fd743.rst``), and setup
+   and hold repair, legalizes with every
    unchanged cell locked, takes out the wires of every net whose pins,
    cells, places or orientations changed (pin swaps, cloned gates and
    removed buffers change a net without a new cell on it; a change of
