@@ -12,14 +12,12 @@ in the design plan.
 
 ``make views`` writes the hand-off views to ``build/ldc/views``: GDS, the LEF
 abstract ``ldc.lef``, the Liberty models ``ldc_slow.lib`` (SS, 0.63 V, 100 C)
-and ``ldc_fast.lib``, the netlist, the SPEF and an SDC for each mode (``ldc_func.sdc`` and ``ldc_shift.sdc``). Unless a figure
-names another source, the figures below come from the routed build of
-commit a46aef3 and from the sign-off run of dc22944 on it. The block is not
-signed off. That build stops detailed routing after the router's first
-pass, so it carries shorts (2,675 in LVS, VDD to VSS among them), and setup
-(-18.6 ps) and hold (-19.9 ps) are not yet met. The open items and their
-causes are listed in the README. Every figure here can change once they are
-closed.
+and ``ldc_fast.lib``, the netlist, the SPEF and an SDC for each mode (``ldc_func.sdc`` and ``ldc_shift.sdc``). The block is signed off at
+``ldc``: ``make signoff`` on the build of commit f7fd743 gave SIGNOFF PASS
+(``runs/signoff_f7fd743.txt``). Figures below that name the build of
+f7fd743 come from that build; others name their own source, and those from
+older builds (the routed build of a46aef3 and its sign-off run of dc22944)
+are marked so and may differ on the signed-off block.
 
 Placement
 ---------
@@ -156,7 +154,7 @@ assumes a supply all along each stripe.
 
 The sign-off's static analysis takes ideal supplies on all 28 stripe shapes,
 since no bump plan has been given. It uses the power of the sustained
-workload at TT (105.6 mW for one instance) and a supply of 0.7 V, which is
+workload at TT (109.0 mW for one instance on the build of f7fd743) and a supply of 0.7 V, which is
 the base of the percentages here. The specification's limit of 3% per rail
 covers the whole path from the chip's supply to the cells, and the drops of
 the two levels add. The chip's grid is left with the rest:
@@ -166,19 +164,20 @@ the two levels add. The chip's grid is left with the rest:
    :widths: 12 44 44
 
    * - rail
-     - block, worst point (run of dc22944)
+     - block, worst point (``make signoff``, build of f7fd743)
      - left for the chip's grid, at the block's stripes
    * - VDD
-     - 11.8 mV, 1.69%, at (73.9, 75.3) um
-     - 9.2 mV, 1.31%
+     - 6.35 mV, 0.91%, at a clock buffer, (199.8, 168.8) um
+     - 14.65 mV, 2.09%
    * - VSS
-     - 7.5 mV, 1.07%, at (91.5, 142.6) um
-     - 13.5 mV, 1.93%
+     - 6.17 mV, 0.88%, at a mesh SRAM, (80.1, 268.2) um
+     - 14.83 mV, 2.12%
 
-Both block figures are estimates, because 55.3 mW of that power is the ten
-SRAMs' and comes from their typical view. In the IR run each tile bank drew
-5.9 mW and each mesh SRAM 4.2 mW, more than the 2.5 and 0.8 mW that the
-specification gives for IR analysis.
+Both block figures are estimates, because about half of that power is the
+ten SRAMs' and comes from their typical view and the sign-off's
+``power.macro_mw`` (``runs/power_report_f7fd743.txt``: 33.6 mW from the
+SRAMs' Liberty at TT and 21.6 mW added for one access per cycle). On the
+old build (run of dc22944) the drops were 11.8 mV on VDD and 7.5 mV on VSS.
 
 Clocks
 ------
@@ -197,35 +196,40 @@ Clocks
      - 1.2 GHz (833 ps)
      - 100 MHz
      - 25 ps, 8 ps
-     - 462.1 ps (424.0 to 511.4)
-     - 264.0 ps (243.1 to 305.4)
+     - 464.9 ps (429.0 to 500.1)
+     - 265.8 ps (244.6 to 295.6)
    * - ``ring_clk``
      - 100 MHz
      - 100 MHz
      - 250 ps, 8 ps
-     - 173.9 ps (141.7 to 182.4)
-     - 96.7 ps (80.2 to 102.6)
+     - 173.9 ps (139.8 to 183.5)
+     - 96.7 ps (78.8 to 102.1)
 
 The two clocks are asynchronous, and every crossing between them is inside
 the block. The chip may take them from unrelated sources. The insertion
 delays are the arrival at the register clock pins, from the clock pin, on
-a final database written from the route of the build of 67e2bdc (the
-structured tree, routed to 0 violations, no ECO round) with extracted
-parasitics (``runs/clock_tree_route_67e2bdc.txt``). Since the port budgets
-count from the mean arrival, the chip's tree must reach the block's
-``core_clk`` pin about 462 ps at SS (264 ps at FF) ahead of the fabric's and
-the display pipe's port registers. The Liberty models carry the tree as
-minimum and maximum clock-tree paths; ``flow/views.tcl`` writes them with no
-driver on the ports, while the arrivals above take the constraints' input
-driver and derates. The models in ``runs/views_readback.rst`` are of the
-old tree (build of a46aef3) and have not been written again from the new
-one.
+the final database of the build of f7fd743 with extracted parasitics
+(``make clock-tree``, ``runs/measure_f7fd743.txt``). The port budgets
+count from the mean arrival at the port registers, not at all registers:
+in sign-off's clocks check of that build the 687 ``core_clk`` port
+registers have a mean of 434.9 ps at SS, 337.0 ps at TT and 284.7 ps at FF,
+and the 22 ``ring_clk`` port registers 162.0, 123.5 and 104.0 ps, each port
+register within 29.0 ps of its mean at SS (band 41.65 ps). The chip's tree
+must therefore reach the block's ``core_clk`` pin about 435 ps at SS
+(285 ps at FF) ahead of the fabric's and the display pipe's port
+registers. The hand-off SDC states the same offset, and the views session
+reads 434.9 ps at SS (``build/ldc/logs/views_*.log``). The Liberty models
+carry the tree as minimum and maximum clock-tree paths; ``flow/views.tcl``
+writes them with no driver on the ports, while the arrivals above take the
+constraints' input driver and derates. The views of that build read back
+in OpenROAD and OpenSTA (``runs/views_readback_f7fd743.txt``).
 
-The new tree's main registers spread 87.4 ps at SS and 62.3 ps at FF after
-routing, against the design goal of 83.3 ps, and its port registers lie
-within sign-off's 41.65 ps band at every corner (the same final database).
-An ECO round or a new build may move the insertion by a few picoseconds;
-the figures of the released build replace these.
+The main registers spread 71.1 ps at SS and 50.9 ps at FF after the ECO
+stage's skew trim, within the design goal of 83.3 ps. Hold inside the block
+has +0.36 ps at FF at its worst (a lane register into a tile-cache bank's
+write data): a chip that times both instances flat may read hold inside
+the block a few picoseconds worse than the block alone, and then needs an
+ECO of the block, since the block leaves no hold margin of its own.
 
 In shift both clock pins run at 100 MHz. The block has no scan clock pins of
 its own, and the chip must be able to drive ``core_clk`` and ``ring_clk``
