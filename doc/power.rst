@@ -3,7 +3,8 @@ Power
 
 Most of the block's power goes with its clock. ``core_clk`` runs at
 1.2 GHz and reaches the root clock gate ``u_root_gate.u_cell`` first. Below
-it sit the main tree, 805 leaf clock gates, the ten SRAM clocks and nearly
+it sit the main tree, 3,149 leaf clock gates (the structured tree puts
+every register one leaf gate below it), the ten SRAM clocks and nearly
 all of the 34,439 registers. In the four-layer workload the main tree runs
 on every cycle, and the SRAMs, whose Liberty charges a fixed energy to each
 clock edge, draw about 3.2 mW each whether they are read or not.
@@ -47,24 +48,25 @@ delays, so glitch power is not counted.
 The workload is recorded over the first 30 us of active video (8 of its 24
 lines), because recording slows the simulation about tenfold. On the placed
 database that window gave 0.2% less workload power than the whole one.
-Activity from the file covers 99.5% of the connected cell pins in both runs,
+Activity from the file covers 99.9% of the connected cell pins in both runs
+on the build of f7fd743,
 and OpenSTA propagates the rest.
 
 Results
 -------
 
-The figures come from ``make power-report`` with the scripts of the working
-tree after 7285c3b, on the final database, netlist and SPEF of the build of
-a46aef3, the routed block of the sign-off run of dc22944. Standard cells
+The figures come from ``make power-report`` on the final database, netlist
+and SPEF of the build of f7fd743, the block that ``make signoff`` signed
+off (``runs/power_report_f7fd743.txt``). Standard cells
 take each corner's Liberty (TT at 0.70 V and 25 C, SS at 0.63 V and 100 C).
 The SRAMs have a typical-only Liberty (0.70 V, 25 C), which serves at both
 corners, so every figure with an SRAM in it is an estimate.
 
 Each group below is its internal and switching power, and leakage is given
 apart. The clock tree counts every cell whose output carries a clock. Its
-8,941 buffers and inverters include the ten SRAM clock buffers, 390 cells of
-the ring clock's tree and 3,027 dummy loads that the tree builder leaves on
-its nets. Registers are the cells with a register clock pin, and the
+2,103 buffers and inverters include the ten SRAM clock buffers, the ring
+clock's tree and 518 dummy loads that the tree builder leaves on its nets
+(``make clock-tree``, build of f7fd743). Registers are the cells with a register clock pin, and the
 combinational logic includes the hold delay cells and the repair buffers.
 
 .. list-table:: Power in mW
@@ -85,40 +87,40 @@ combinational logic includes the hold delay cells and the repair buffers.
      - 0.000
    * - clock tree, root gate
      - 1
-     - 0.003
-     - 0.003
+     - 0.002
+     - 0.002
      - 0.000
      - 0.000
    * - clock tree, leaf clock gates
-     - 805
-     - 0.462
-     - 0.434
-     - 0.001
-     - 0.001
+     - 3,149
+     - 6.324
+     - 5.226
+     - 0.003
+     - 0.003
    * - clock tree, buffers and inverters
-     - 8,941
-     - 18.934
-     - 15.321
-     - 0.594
-     - 0.484
+     - 2,103
+     - 17.079
+     - 14.982
+     - 0.607
+     - 0.539
    * - registers
      - 34,439
-     - 16.931
-     - 13.887
+     - 16.976
+     - 13.913
      - 0.182
-     - 0.151
+     - 0.150
    * - combinational logic
-     - 128,305
-     - 13.344
-     - 10.774
+     - 96,397
+     - 12.310
+     - 9.958
      - 0.000
      - 0.000
    * - leakage, standard cells
-     - 172,491
-     - 0.254
-     - 2.427
-     - 0.292
-     - 2.810
+     - 136,089
+     - 0.257
+     - 2.315
+     - 0.323
+     - 2.899
    * - leakage, SRAM macros (estimate)
      - 10
      - 1.289
@@ -126,20 +128,20 @@ combinational logic includes the hold delay cells and the repair buffers.
      - 1.289
      - 1.289
    * - **standard cells**
-     - 172,491
-     - **49.930**
-     - **42.846**
-     - **1.070**
-     - **3.446**
+     - 136,089
+     - **52.948**
+     - **46.396**
+     - **1.116**
+     - **3.592**
    * - **total (estimate)**
-     - 172,501
-     - **83.553**
-     - **76.470**
-     - **2.359**
-     - **4.735**
+     - 136,099
+     - **86.572**
+     - **80.019**
+     - **2.405**
+     - **4.881**
 
-The clock tree and the registers take 36.3 of the 49.9 mW of standard-cell
-power in the workload at TT, and the combinational logic 13.3 mW. SS gives less dynamic power than TT at its lower supply, but about
+The clock tree and the registers take 40.4 of the 52.9 mW of standard-cell
+power in the workload at TT, and the combinational logic 12.3 mW. SS gives less dynamic power than TT at its lower supply, but about
 ten times the leakage at 100 C. In standby that leakage is most of what is
 left.
 
@@ -162,17 +164,17 @@ typical-only view. The specification's limit is 15%, and the standby check
      - workload (mW)
      - ratio
    * - TT
-     - 1.070
-     - 49.93
-     - 2.14%
+     - 1.116
+     - 52.95
+     - 2.11%
    * - SS
-     - 3.446
-     - 42.85
-     - 8.04%
+     - 3.592
+     - 46.40
+     - 7.74%
 
 The TT ratio is the standby check's own figure on the same database. At SS
-the ratio is higher, because leakage (2.81 mW) then outweighs the always-on
-clock (0.64 mW), but it is still within the limit.
+the ratio is higher, because leakage (2.90 mW) then outweighs the always-on
+clock (0.54 mW), but it is still within the limit.
 
 SRAM power
 ----------
@@ -187,9 +189,10 @@ carries them as ``power.macro_mw``.
 
 The sign-off adds ``power.macro_mw`` to the Liberty power of each macro,
 21.6 mW for the ten, so its figure counts both views. With that addition
-the workload comes to 105.153 mW at TT (estimate) over our 30 us window,
-against the sign-off's own 105.593 mW over the whole of active video (run
-of dc22944). The SS figure with the same addition is 98.070 mW (estimate).
+the workload comes to 108.172 mW at TT (estimate) over our 30 us window,
+against the sign-off's own 108.989 mW over the whole of active video
+(``make signoff``, build of f7fd743). The SS figure with the same addition
+is 101.619 mW (estimate).
 
 Making the report
 -----------------
