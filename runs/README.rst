@@ -392,6 +392,46 @@ the clock tree on.
      - routing, drc and lvs pass (failing only on their pending rows, removed since); slew: 32 pins over 320 ps at SS, 17 at TT, 20 at FF; clocks 16 of 16; own clock-tree measurement: main tree 87.4 ps at SS, 62.3 ps at FF (``clock_tree_route_67e2bdc.txt``); scan shift passes on all 40 chains of the final netlist, SLVT 1.6%, standby ratio 2.11% (``measure_route_67e2bdc.txt``)
      -
      -
+   * - build of 190d79c (slew margin 30% at global route) on the earlier host: global route and route to convergence
+     - 190d79c
+     - detailed routing, stopped by the router at 0 violations after pass 6
+     - +3.99 after repair at global route (estimates)
+     - 0
+     - +2.62 ps at global route; 3,232 hold cells
+     - none at global route (24.0% of resources)
+     - 42,798, 6,199, 4,354, 116 and 1 after passes 0 to 4, then 1 and 0; 138.5 min, 48.9 GB resident at most, up to 1.5 GB of swap
+     -
+     - densest 10 um bin 73.3% at global route (``density_grt_190d79c.txt``)
+   * - ECO stage on that route, with the clock skew trim (commit 2c24ed2)
+     - 2c24ed2
+     - ECO stage failed after 2 rounds with 7 slew misses
+     - met after Vt swaps (extracted)
+     - 0
+     - met after Vt swaps
+     -
+     - skew trim 81.5 to 71.8 ps at SS (3 swaps); 7 pins over 320 ps in every round, which repair_design left (logs not kept); 0 routing violations
+     -
+     -
+   * - build of f7fd743 from an empty folder on the current host (synthesis to route at c855abb, same stage inputs; ``build_f7fd743.rst``)
+     - f7fd743
+     - ECO stage passed: 0 setup, 0 hold, 0 slew or capacitance misses, 0 routing violations
+     - +6.59 after the ECO stage (extracted)
+     - 0
+     - +0.36 ps after the ECO stage; 3,232 hold cells
+     - none at global route
+     - the same counts as 190d79c's in 57.4 min; ECO stage 46.6 min (one router run of 26.3 min over the whole die: 128, 70, 70, 0); 48.9 GB resident at most in both
+     - 136,089 standard cells
+     -
+   * - ``make signoff`` on that build (``signoff_f7fd743.txt``, ``measure_f7fd743.txt``)
+     - f7fd743
+     - SIGNOFF PASS ldc, 28 checks passed, pending list empty
+     - +6.6 at SS (TT +145.7, FF +208.2), func; shift at least +4.29 ns
+     - 0
+     - +0.36 ps at FF, +8.3 at SS, +5.9 at TT, both modes
+     -
+     - slew and capacitance: 0 pins over; clock-pin slew 54.6 ps at TT; port registers within 29.0 ps at SS; IR 0.91% VDD, 0.88% VSS; own scripts pass: scan shift on all 40 chains, four-state reset, standby 2.11%, SLVT 1.6%, utilization 51.5%, main tree 71.1 ps at SS and 50.9 at FF; sign-off run and own scripts 57.1 min
+     - 136,089 standard cells
+     - 24,173.7
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
@@ -509,7 +549,12 @@ RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
 287.28 um core and a 291.6 um die.
 
-Records: ``cts_root_gate.rst`` (the root gate's enable and the SRAM
+Records: ``build_f7fd743.rst`` (the signed-off build from an empty folder:
+stage times and memory, router passes, ECO rounds), ``signoff_f7fd743.txt``,
+``measure_f7fd743.txt``, ``power_report_f7fd743.txt`` and
+``views_readback_f7fd743.txt`` (its sign-off, own scripts, power report and
+views' read-back; layout picture ``ldc_route_f7fd743.png``),
+``cts_root_gate.rst`` (the root gate's enable and the SRAM
 clocks), ``cts_hold.rst`` (hold repair after the tree),
 ``bench_workload_prefetch.rst`` (the underflow fix),
 ``place_scan_enable.rst`` (the scan-enable net) and ``views_readback.rst``
