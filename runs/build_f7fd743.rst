@@ -63,7 +63,8 @@ Stages
        (190d79c: the same counts in 138.5 minutes on the earlier host)
    * - ECO stage (``flow/eco.sh``), 2 rounds
      - 46.6 (26.3 of it in the router run of round 0)
-     - 48.9 (48,909,784 kB; the router's own peak 47,763 MB)
+     - 48.9 (48,909,784 kB; the router's own peak 47,763 MB); about 1 GB
+       of swap in use at one reading during its router run
      - see below; ends with 0 setup, 0 hold, 0 slew or capacitance
        misses and 0 routing violations
 

@@ -110,8 +110,9 @@ design, not the thread count (10, 12 and 14 threads peaked alike).
   f7fd743, with `signoff/pending` emptied before the sign-off run and
   committed after it.
 - memory: the router holds up to 48.9 GB against the aim of 40 GB (see
-  Tools); the host had no swap in use at the end of the route, but a swap
-  file was present throughout, so a run without any swap is not shown.
+  Tools); no swap was in use at the end of the route, but about 1 GB was
+  at one reading during the ECO stage's router run, so a run without any
+  swap is not shown.
 - time: the stages of the signed-off build took 106 minutes from synthesis
   through route, 47 for the ECO stage, 9.5 for final, views and the
   picture, and 57 for the sign-off run with the own scripts, about 3 h 40
