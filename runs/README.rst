@@ -553,7 +553,8 @@ Records: ``build_f7fd743.rst`` (the signed-off build from an empty folder:
 stage times and memory, router passes, ECO rounds), ``signoff_f7fd743.txt``,
 ``measure_f7fd743.txt``, ``power_report_f7fd743.txt`` and
 ``views_readback_f7fd743.txt`` (its sign-off, own scripts, power report and
-views' read-back; layout picture ``ldc_route_f7fd743.png``),
+views' read-back; ``signoff_release_f7fd743.txt``, the release bars on the
+same build; layout picture ``ldc_route_f7fd743.png``),
 ``cts_root_gate.rst`` (the root gate's enable and the SRAM
 clocks), ``cts_hold.rst`` (hold repair after the tree),
 ``bench_workload_prefetch.rst`` (the underflow fix),

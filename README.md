@@ -108,7 +108,10 @@ design, not the thread count (10, 12 and 14 threads peaked alike).
   `v1.0` are not made. The signed-off build ran in one build folder of the
   working copy, synthesis to route at c855abb and the ECO stage on at
   f7fd743, with `signoff/pending` emptied before the sign-off run and
-  committed after it.
+  committed after it. `signoff run --release` on that build gave `SIGNOFF
+  PASS ldc: 29 passed` (the record check included;
+  `runs/signoff_release_f7fd743.txt`), but that is not the release run on
+  a clean checkout, so no tag is set.
 - memory: the router holds up to 48.9 GB against the aim of 40 GB (see
   Tools); no swap was in use at the end of the route, but about 1 GB was
   at one reading during the ECO stage's router run, so a run without any
