@@ -660,10 +660,9 @@ the machine with nothing of size.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make
-stage-times`` lists them. From an empty build folder on the current host,
-synthesis to route at commit c855abb and the ECO stage at f7fd743 (the
-same stage inputs through route; ``runs/build_f7fd743.rst``), 8 threads
-and 14 for the routers:
+stage-times`` lists them. One ``make signoff`` on a clean checkout of the
+release commit 1870a3a, from an empty build folder, 8 threads and 14 for
+the routers (``runs/release_1.0.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -672,32 +671,44 @@ and 14 for the routers:
      - minutes
      - peak memory (GB)
    * - synth
-     - 1.7
+     - 1.2
      - 0.6
    * - floorplan, pdn
-     - 0.6 and 0.2
+     - 0.4 and 0.2
      - 1.2 and 0.9
-   * - grid check, each of VDD and VSS
-     - 0.8
+   * - grid check, VDD and VSS
+     - 0.7 and 0.8
      - 2.1
    * - global, scan, place
-     - 4.2, 0.2 and 1.6
+     - 3.6, 0.2 and 1.6
      - 1.4, 0.7 and 1.5
    * - cts
-     - 9.1
+     - 7.5
      - 3.1
    * - grt
-     - 30.9
+     - 29.0
      - 5.0
    * - route (router's own schedule, stopped at 0 violations after pass 6)
-     - 57.4
-     - 48.9, no swap in use at its end
+     - 45.9
+     - 48.9; swap in use from its first pass, at most 892 MB at a sample
    * - eco (skew trim, two rounds, one router run over the whole die)
-     - 46.6
+     - 37.1
+     - 48.7
+   * - final, GDS, views and the layout picture
+     - 8.3
+     - 4.3
+   * - sign-off run with ``--record``, then the own scripts
+     - 40.5 and 20.5
+     - about 28 in use on the host
+   * - whole ``make signoff``
+     - 197.7 (3 h 17 min 39 s)
      - 48.9
 
-The same stage inputs took 48.4 minutes for grt and 138.5 for route on the
-earlier host (build of 190d79c), with the same counts at every step.
+The build of f7fd743, with the same stage inputs, took 1.7, 0.6, 0.2, 0.8
+and 0.8, 4.2, 0.2 and 1.6, 9.1, 30.9, 57.4 and 46.6 minutes for the same
+stages on another host of the same kind, as separate make calls
+(``runs/build_f7fd743.rst``), and 48.4 minutes for grt and 138.5 for route
+on the earlier host (build of 190d79c), with the same counts at every step.
 
 Earlier builds, from an empty build folder of commit caecd00 on 8 threads
 and later stages as named:

@@ -14,7 +14,10 @@ in the design plan.
 abstract ``ldc.lef``, the Liberty models ``ldc_slow.lib`` (SS, 0.63 V, 100 C)
 and ``ldc_fast.lib``, the netlist, the SPEF and an SDC for each mode (``ldc_func.sdc`` and ``ldc_shift.sdc``). The block is signed off at
 ``ldc``: ``make signoff`` on the build of commit f7fd743 gave SIGNOFF PASS
-(``runs/signoff_f7fd743.txt``). Figures below that name the build of
+(``runs/signoff_f7fd743.txt``), and release 1.0 (commit 1870a3a, tag
+``v1.0``) built the same block again from an empty build folder on a clean
+checkout, with every logged count and sign-off figure the same
+(``runs/release_1.0.rst``). Figures below that name the build of
 f7fd743 come from that build; others name their own source, and those from
 older builds (the routed build of a46aef3 and its sign-off run of dc22944)
 are marked so and may differ on the signed-off block.

@@ -432,6 +432,26 @@ the clock tree on.
      - slew and capacitance: 0 pins over; clock-pin slew 54.6 ps at TT; port registers within 29.0 ps at SS; IR 0.91% VDD, 0.88% VSS; own scripts pass: scan shift on all 40 chains, four-state reset, standby 2.11%, SLVT 1.6%, utilization 51.5%, main tree 71.1 ps at SS and 50.9 at FF; sign-off run and own scripts 57.1 min
      - 136,089 standard cells
      - 24,173.7
+   * - release 1.0: one ``make signoff`` on a clean checkout, from an empty build folder (``release_1.0.rst``)
+     - 1870a3a (tag ``v1.0``)
+     - SIGNOFF PASS ldc, 28 checks passed, pending list empty; own scripts pass
+     - the same figures as the build of f7fd743 (``signoff.csv`` rewritten with the same bytes)
+     - 0
+     - the same
+     - none at global route
+     - every logged count the same as f7fd743's; 3 h 17 min 39 s in all (route 45.9 min, ECO 37.1); 48.9 GB resident at most, swap in use up to 892 MB
+     - 136,089 standard cells
+     - 24,173.7
+   * - ``signoff run --release`` on that build (``signoff_release_1.0.txt``)
+     - 1870a3a
+     - SIGNOFF PASS ldc, 29 checks passed, the record check (38 figures within 2% of ``signoff.csv``) included; 41.1 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
@@ -549,7 +569,11 @@ RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 ``rtl/`` (the registered root gate enable). The outline was fixed there at a
 287.28 um core and a 291.6 um die.
 
-Records: ``build_f7fd743.rst`` (the signed-off build from an empty folder:
+Records: ``release_1.0.rst`` (release 1.0: one ``make signoff`` on a clean
+checkout of commit 1870a3a from an empty build folder, stage times and
+memory, counts), ``signoff_release_1.0.txt`` (its sign-off verdict lines and
+the release bars), layout picture ``ldc_route_1.0.png``;
+``build_f7fd743.rst`` (the signed-off build from an empty folder:
 stage times and memory, router passes, ECO rounds), ``signoff_f7fd743.txt``,
 ``measure_f7fd743.txt``, ``power_report_f7fd743.txt`` and
 ``views_readback_f7fd743.txt`` (its sign-off, own scripts, power report and

@@ -3,7 +3,7 @@ Build from an empty folder through the ECO stage
 
 One build of the whole flow from an empty build folder on a new host of
 the same kind (15 cores, 47 GiB, no swap configured by the host; a swap
-file was added by hand for safety and is not part of the flow). Synthesis
+file was set up on the host for safety and is not part of the flow). Synthesis
 through detailed routing ran at commit c855abb; the ECO stage failed at
 once there on a setting that the stage's environment lacked, and ran again
 at commit f7fd743, whose stage inputs through routing are the same (the

@@ -8,17 +8,20 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the build of commit f7fd743)](runs/ldc_route_f7fd743.png)
+![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the release build of commit 1870a3a, `make image-route`)](runs/ldc_route_1.0.png)
 
-**Signed off at `ldc`.** `make signoff` on the build of commit f7fd743
-from an empty build folder gave `SIGNOFF PASS ldc: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`
-(`runs/signoff_f7fd743.txt`, figures in `runs/signoff.csv`), with
-`signoff/pending` empty, and every own script passed
-(`runs/measure_f7fd743.txt`). Synthesis to route ran at commit c855abb,
-whose stage inputs through route are the same as f7fd743's; the ECO stage
-and all after it ran at f7fd743 (`runs/build_f7fd743.rst`). The RTL is
-frozen at commit 474edcd. Release 1.0 is not yet made (see Open items).
+**Release 1.0, signed off at `ldc`.** Release 1.0 is commit 1870a3a
+(tag `v1.0`). One `make signoff` on a clean checkout of that commit, from an
+empty build folder, took 3 h 18 min and gave `SIGNOFF PASS ldc: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+`signoff/pending` empty and every own script passing; `signoff run
+--release` on that build gave `SIGNOFF PASS ldc: 29 passed` (the record
+check included; `runs/release_1.0.rst`,
+`runs/signoff_release_1.0.txt`). Every count the stages log and every
+figure of the sign-off run (`runs/signoff.csv`) is the same as on the
+earlier build of commit f7fd743 (`runs/signoff_f7fd743.txt`,
+`runs/measure_f7fd743.txt`), whose figures the table below names. The RTL
+is frozen at commit 474edcd.
 
 The flow runs from synthesis through scan stitching, a clock tree built by
 structure (every register one leaf clock gate below the tree; commit
@@ -103,27 +106,12 @@ design, not the thread count (10, 12 and 14 threads peaked alike).
 
 `signoff/pending` is empty: nothing of sign-off is open at `ldc`. Open:
 
-- release 1.0: `make signoff` from an empty build folder on a clean
-  checkout of one release commit, `signoff run --release`, and the tag
-  `v1.0` are not made. The signed-off build ran in one build folder of the
-  working copy, synthesis to route at c855abb and the ECO stage on at
-  f7fd743, with `signoff/pending` emptied before the sign-off run and
-  committed after it. `signoff run --release` on that build gave `SIGNOFF
-  PASS ldc: 29 passed` (the record check included;
-  `runs/signoff_release_f7fd743.txt`), but that is not the release run on
-  a clean checkout, so no tag is set.
 - memory: the router holds up to 48.9 GB against the aim of 40 GB (see
-  Tools); no swap was in use at the end of the route, but about 1 GB was
-  at one reading during the ECO stage's router run, so a run without any
-  swap is not shown.
-- time: the stages of the signed-off build took 106 minutes from synthesis
-  through route, 47 for the ECO stage, 9.5 for final, views and the
-  picture, and 57 for the sign-off run with the own scripts, about 3 h 40
-  min in all on this host (`runs/build_f7fd743.rst`), within the 6 hours;
-  it ran as separate make calls (route, eco, then the rest), not as one
-  `make signoff`, and an earlier ECO attempt that stopped on a missing
-  setting adds 10 minutes. The same stage inputs took 2.3 times as long
-  in global and detailed routing on the earlier host.
+  Tools). In the release run on a 47 GiB host, swap (a swap file set up
+  on the host, which has none) was in use from the first pass of detailed
+  routing to the end, at most 892 MB at a sample, and free memory fell to
+  182 MB (`runs/release_1.0.rst`). A run on a host without any swap is
+  not shown, and the router might not survive it.
 - hold margin: the worst hold slack is +0.36 ps at FF, on the tile-cache
   banks' write-data inputs; a chip's flat timing may read hold inside the
   block a few ps worse than the block alone (see `doc/integration.rst`).
