@@ -655,8 +655,15 @@ sets), and each keeps its
 routing graph until the batch ends. Its memory therefore follows the
 regions' contents, not the thread count, which is why 10 and 12 threads
 peaked alike, and the route stage runs on 14 of the 15 cores
-(``ROUTE_CORES``). The 40 GB aim is not met, and the route stage can share
-the machine with nothing of size.
+(``ROUTE_CORES``). On the release's global route, 4 threads held 32.6 GB
+at 20% of the first pass against 34.1 GB on 14, and a fixed allocator
+threshold (``glibc.malloc.mmap_threshold`` of 64 KB, so that large blocks
+go back to the system when freed) held 30.9 GB at 20% and 41.8 GB at 70%
+against 42.6 GB, with the same violation counts
+(``runs/route_memory_1.0.rst``); neither is near the aim, so neither was
+adopted. The 40 GB aim is not met, and the route stage can share
+the machine with nothing of size. In the release run the host, which has
+no swap of its own, had a swap file, and up to 892 MB of it was in use.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make

@@ -572,7 +572,9 @@ RTL freeze: the RTL is frozen at commit 474edcd, the last change to
 Records: ``release_1.0.rst`` (release 1.0: one ``make signoff`` on a clean
 checkout of commit 1870a3a from an empty build folder, stage times and
 memory, counts), ``signoff_release_1.0.txt`` (its sign-off verdict lines and
-the release bars), layout picture ``ldc_route_1.0.png``;
+the release bars), layout picture ``ldc_route_1.0.png``,
+``route_memory_1.0.rst`` (the router's memory on the release's global route
+at 4 threads and with a fixed allocator threshold);
 ``build_f7fd743.rst`` (the signed-off build from an empty folder:
 stage times and memory, router passes, ECO rounds), ``signoff_f7fd743.txt``,
 ``measure_f7fd743.txt``, ``power_report_f7fd743.txt`` and

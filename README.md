@@ -87,7 +87,8 @@ stage's router run, which sweeps the whole die, the same; on a 47 GiB
 machine that fits only with nothing else of size beside it. The aim of
 40 GB is not met. The router keeps the routing graphs of a whole batch of
 up to 1,024 regions until the batch ends, so its memory follows the
-design, not the thread count (10, 12 and 14 threads peaked alike).
+design, not the thread count (10, 12 and 14 threads peaked alike, and 4
+threads held 5% less at 20% of the first pass; `runs/route_memory_1.0.rst`).
 
 ## Layout of the repository
 
