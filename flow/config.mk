@@ -6,10 +6,16 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 # Results repeat only at a fixed thread count
 NUM_CORES ?= 8
 # Detailed routing is the one stage that scales with threads; it runs alone.
-# Its memory should stay under 40 GB without swap. On this block it grows
-# through the first pass to 46 GB at 10 threads, and the padded build's
-# reached nearly the same at 12, so it runs with nothing else beside it.
+# Its memory should stay under 40 GB without swap. On the router's stock
+# gcells it grew through the first pass to 47.8 GB at 14 threads, and about
+# as far at 4, 10 and 12: it follows the router's batch of workers, not the
+# thread count (flow/router_grid.tcl).
 ROUTE_CORES ?= 14
+# Global-routing gcells merged a side into one detailed-routing gcell
+# (flow/router_grid.tcl): at 2 the router's workers are 8 um a side and
+# its first pass held 20.3 GB at 20% against 34.1 GB on the stock 4 um
+# workers, with the same global route (runs/route_memory_gcells.rst)
+ROUTE_GCELL_MERGE = 2
 # The router runs its own schedule to convergence (it stops at no
 # violations, or after pass 64). A bound, counted from pass 0, can be set
 # for experiments only. The ECO stage fails on whatever violations remain.
@@ -116,7 +122,10 @@ HOLD_MARGIN_PS = 5
 # for what detailed routing and extraction move; flow/global_route.tcl gives
 # the routed figures that set them. Hold keeps HOLD_MARGIN_PS: at 10 ps,
 # 2,807 endpoints fell under it against 444 at 5, and the few functional
-# paths that routing takes below zero go to the ECO stage's swaps.
+# paths that routing takes below zero go to the ECO stage's swaps. The ECO
+# rounds also bring endpoints that routing left between 0 and
+# HOLD_MARGIN_PS back to it, first by Vt swaps: on the release's last ECO
+# round 248 swaps and 4 hold buffers took 231 and 4 of 235 such endpoints.
 # Slew: on the routed build of 67e2bdc, 18 pins that this repair had left
 # under 256 ps (a 20% margin) read up to 361 ps extracted at SS, 41% more
 # (scan-enable leaf nets of 32 pins and two long buffered nets). 30% keeps

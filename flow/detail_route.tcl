@@ -1,7 +1,9 @@
 # Detailed routing
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/router_grid.tcl
 read_db $::env(ODB_IN)
 stage_setup
+router_gcell_grid
 
 # The violations of every pass go to a report of their own, so that a run
 # stopped early still shows where its markers lie

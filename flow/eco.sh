@@ -44,9 +44,9 @@ while true; do
   openroad_run eco_repair.tcl "$LOGS/5_3_eco_repair_$round.log" ODB_IN="$database" SPEF="$work/$round.spef" \
     ROUND=$round REPAIR=$repair MISSES="$work/misses_$round" ODB="$work/repaired_$((round + 1)).odb" \
     CHANGED="$work/changed_$round"
-  read -r setup hold electrical < "$work/misses_$round"
-  echo "ECO round $round: $setup setup, $hold hold and $electrical slew or capacitance misses"
-  if [ $((setup + hold + electrical)) -eq 0 ] || [ "$repair" -eq 0 ]; then
+  read -r setup hold electrical thin < "$work/misses_$round"
+  echo "ECO round $round: $setup setup, $hold hold and $electrical slew or capacitance misses, $thin endpoints under the hold margin"
+  if [ $((setup + hold + electrical + thin)) -eq 0 ] || [ "$repair" -eq 0 ]; then
     break
   fi
   read -r changed < "$work/changed_$round"
@@ -89,7 +89,7 @@ if [ ! -f "$drc_report" ]; then
   exit 1
 fi
 violations=$(grep -c '^violation type:' "$drc_report" || true)
-echo "ECO stage after $round rounds: $setup setup, $hold hold, $electrical slew or capacitance misses and $violations routing violations"
+echo "ECO stage after $round rounds: $setup setup, $hold hold, $electrical slew or capacitance misses and $violations routing violations; $thin endpoints under the hold margin (not a failure)"
 # The stage's database is written only when nothing is left, so that make
 # never takes a failed stage for a finished one; otherwise the last routed
 # database stays beside it for reading

@@ -23,14 +23,20 @@ read_spef -corner fast $::env(SPEF)
 
 set block [ord::get_db_block]
 
-# Endpoints that miss setup or hold at either corner, and pins over their
-# slew or capacitance limit
+# Endpoints that miss setup or hold at either corner, pins over their slew
+# or capacitance limit, and endpoints that meet hold by less than
+# HOLD_MARGIN_PS (thin). The misses fail the stage; the thin endpoints are
+# repaired in the repair rounds and counted, since timing at the
+# integrating level reads hold inside a block a few picoseconds worse than
+# the block alone does (see doc/integration.rst)
 proc count_misses {} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
   set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
+  set below [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max [expr {$::env(HOLD_MARGIN_PS) - 0.001}]]]
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators}
   set electrical [regexp -all -line {\(VIOLATED\)$} $checks]
-  list $setup $hold $electrical
+  list $setup $hold $electrical [expr {$below - $hold}]
 }
 
 # Each signal net's pins with their cells' masters, places and orientations:
@@ -159,8 +165,8 @@ proc buffer_violating_nets {cell} {
 }
 
 set misses [count_misses]
-lassign $misses setup hold electrical
-utl::report "ECO round $::env(ROUND), before repair: $setup setup, $hold hold and $electrical slew or capacitance misses"
+lassign $misses setup hold electrical thin
+utl::report "ECO round $::env(ROUND), before repair: $setup setup, $hold hold and $electrical slew or capacitance misses, $thin endpoints under the hold margin of $::env(HOLD_MARGIN_PS) ps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -181,11 +187,11 @@ proc write_changed {count} {
 }
 
 # Swaps first: a round that they settle needs no routing
-set swaps [vt_repair hold $::env(VT_SWAP_GUARD_PS) 10]
+set swaps [vt_repair hold $::env(VT_SWAP_GUARD_PS) 10 $::env(HOLD_MARGIN_PS)]
 incr swaps [vt_repair setup $::env(VT_SWAP_GUARD_PS) 10]
-lassign [count_misses] setup hold electrical
-utl::report "ECO round $::env(ROUND), after $swaps Vt swaps: $setup setup, $hold hold and $electrical slew or capacitance misses"
-if {$setup + $hold + $electrical == 0} {
+lassign [count_misses] setup hold electrical thin
+utl::report "ECO round $::env(ROUND), after $swaps Vt swaps: $setup setup, $hold hold and $electrical slew or capacitance misses, $thin endpoints under the hold margin"
+if {$setup + $hold + $electrical + $thin == 0} {
   report_worst_slack -max
   report_worst_slack -min
   write_db $::env(ODB)
@@ -213,7 +219,7 @@ if {$electrical} {
 if {$setup} {
   repair_timing -setup -repair_tns 100
 }
-if {$hold} {
+if {$hold || $thin} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
 

@@ -1,6 +1,7 @@
 # Detailed routing of the nets that an ECO round changed, on the otherwise
 # routed database, then decap and filler as in the route stage
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/router_grid.tcl
 read_db $::env(ODB_IN)
 stage_setup
 set block [ord::get_db_block]
@@ -30,6 +31,8 @@ if {[info exists ::env(UNROUTE_FILE)] && [file exists $::env(UNROUTE_FILE)]} {
   }
   close $file
 }
+# The round's incremental global route wrote its own gcell grid again
+router_gcell_grid
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
 filler_placement $::env(FILL_CELLS)

@@ -82,10 +82,11 @@ proc vt_pin_slack {pin kind} {
 
 # Swaps along failing paths. kind is "hold" (cells become slower, where the
 # setup slack at their output stays above guard_ps) or "setup" (faster,
-# where the hold slack stays above guard_ps). Each round swaps at most one
-# cell on each failing path, the one with the most room, and times again.
+# where the hold slack stays above guard_ps). A path fails below target_ps
+# of slack (0 unless given). Each round swaps at most one cell on each
+# failing path, the one with the most room, and times again.
 # Returns the number of swaps.
-proc vt_repair {kind guard_ps max_rounds} {
+proc vt_repair {kind guard_ps max_rounds {target_ps 0}} {
   if {$kind eq "hold"} {
     set delay min
     set step 1
@@ -98,7 +99,7 @@ proc vt_repair {kind guard_ps max_rounds} {
   set swaps 0
   for {set round 0} {$round < $max_rounds} {incr round} {
     set ends [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max -0.001]
+                -slack_max [expr {$target_ps - 0.001}]]
     if {![llength $ends]} {
       break
     }
