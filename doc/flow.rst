@@ -651,23 +651,46 @@ without using swap, and the memory was not released between passes
 (``runs/route_caecd00.rst``). The router holds the workers of a whole
 batch of regions at once, up to 1,024 of them (the default batch size of
 OpenROAD's router configuration, which none of detailed_route's options
-sets), and each keeps its
-routing graph until the batch ends. Its memory therefore follows the
-regions' contents, not the thread count, which is why 10 and 12 threads
-peaked alike, and the route stage runs on 14 of the 15 cores
-(``ROUTE_CORES``). On the release's global route, 4 threads held 32.6 GB
+sets), and each finished worker keeps its checking data until the batch
+is written back. Its memory therefore follows the batch, not the thread
+count, which is why 10 and 12 threads peaked alike, and the route stage
+runs on 14 of the 15 cores (``ROUTE_CORES``). On the release's global route, 4 threads held 32.6 GB
 at 20% of the first pass against 34.1 GB on 14, and a fixed allocator
 threshold (``glibc.malloc.mmap_threshold`` of 64 KB, so that large blocks
 go back to the system when freed) held 30.9 GB at 20% and 41.8 GB at 70%
 against 42.6 GB, with the same violation counts
 (``runs/route_memory_1.0.rst``); neither is near the aim, so neither was
-adopted. The 40 GB aim is not met, and the route stage can share
-the machine with nothing of size. In the release run the host, which has
-no swap of its own, had a swap file, and up to 892 MB of it was in use.
+adopted. In the release run the host, which has no swap of its own, had a
+swap file, and up to 892 MB of it was in use.
+
+What sets the memory is the batch. The router's workers are 7 of its
+gcells a side, and it takes its gcells from the grid that global routing
+writes (0.57 um). A checkerboard colour then holds about 1,370 workers of
+4 um, the batch is 1,024 of them, and the memory rose by about 29 MB for
+each finished worker. Split gcells (2 um workers) raised it, since a
+worker's share is mostly fixed; two gcells a side merged (8 um workers)
+make a colour of about 340 workers the whole batch, and the first pass
+held 20.3 GB at 20% against 34.1 GB (``runs/route_memory_gcells.rst``).
+``flow/router_grid.tcl`` therefore sets the router's grid to
+``ROUTE_GCELL_MERGE`` (2) global gcells a side before each detailed route,
+in the route stage and in the ECO stage's router runs (whose incremental
+global route writes its own grid again). Each guide of the global route
+still covers whole router gcells. On the build of 32ac3a2, on a host with
+no swap, the route stage held 33.1 GB at its peak and converged to 0
+violations after pass 5 in 49.1 minutes (47,481, 6,560, 5,904, 149, 15
+and 0 violations, against 42,798 to 0 after pass 6 in 45.9 minutes on the
+stock gcells), the ECO stage's router run 32.5 GB, and the host had at
+least 15.5 GB free throughout (``runs/build_32ac3a2.rst``). The route
+stage still runs with nothing else of size beside it.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make
-stage-times`` lists them. One ``make signoff`` on a clean checkout of the
+stage-times`` lists them. The build of 32ac3a2 took 49.1 minutes and
+33.1 GB for the route, 34.1 and 32.5 for the ECO stage, 3.3 and 4.3 for
+the final stage, 5.5 minutes for views and picture, 43.8 for the sign-off
+run and 24.3 for the own scripts, with no swap on the host
+(``runs/build_32ac3a2.rst``; the stages before it were kept from the
+release build). One ``make signoff`` on a clean checkout of the
 release commit 1870a3a, from an empty build folder, 8 threads and 14 for
 the routers (``runs/release_1.0.rst``):
 
@@ -817,12 +840,19 @@ session of its own, after one clock skew trim:
    written again is ever extracted in the same session; the final stage
    likewise writes its database, DEF and netlist before it extracts.
 2. ``flow/eco_repair.tcl`` reads the parasitics at both corners and counts
-   setup and hold misses (both modes, since ``scan_en`` is left free) and
-   slew and capacitance misses. When misses remain and rounds are left it
-   first swaps cells on the failing paths between their SLVT, LVT and RVT
+   setup and hold misses (both modes, since ``scan_en`` is left free),
+   slew and capacitance misses, and the endpoints that meet hold by less
+   than ``HOLD_MARGIN_PS`` (5 ps). These thin endpoints are repaired like
+   misses but never fail the stage: a chip's flat timing may read hold
+   inside the block a few picoseconds worse than the block alone, and the
+   release build met hold by +0.36 ps at FF with 229 endpoints under 5 ps
+   in sign-off's timing. On that build's last ECO round, 248 swaps took
+   231 of its 235 and 4 hold buffers the rest
+   (``runs/eco_hold_margin_1.0.rst``). When misses or thin endpoints
+   remain and rounds are left it first swaps cells on the failing paths between their SLVT, LVT and RVT
    flavours (``flow/vt_swap.tcl``): slower for hold, where the setup slack
-   at the cell's output keeps ``VT_SWAP_GUARD_PS`` (20 ps), and faster for
-   setup, where the hold slack keeps as much; the launching register
+   at the cell's output keeps ``VT_SWAP_GUARD_PS`` (20 ps), up to the hold
+   margin, and faster for setup, where the hold slack keeps as much; the launching register
    counts, clock gates do not. The flavours of every ASAP7 cell share the
    same pin and routing-obstruction shapes and differ only in their implant
    layers (``make vt-shapes`` checks all 424 pairs, and each swap checks
@@ -846,13 +876,16 @@ session of its own, after one clock skew trim:
    removed buffers change a net without a new cell on it; a change of
    flavour alone does not count), and routes those nets globally.
 3. ``flow/eco_route.tcl`` runs the detailed router on that database alone,
-   so that its memory is never added to the timer's, and places decap and
+   so that its memory is never added to the timer's, on the router's
+   gcells of the route stage (``flow/router_grid.tcl``; the round's
+   incremental global route writes its own grid again), and places decap and
    filler after it as the route stage does. When the router stops on a pin
    without an access point it takes that net's wires out too and runs
    again, up to three times.
 
 The stage fails with the count of setup, hold, slew and capacitance misses
-and router violations left, and writes ``5_3_eco.odb`` only when nothing is
+and router violations left (the endpoints under the hold margin are
+counted beside them, not failed), and writes ``5_3_eco.odb`` only when nothing is
 left, so that make never takes a failed stage for a finished one; the last
 database then stays beside it as ``5_3_eco_failed.odb`` for reading. Every
 fix of the last violations is a scripted step that make rebuilds, never a

@@ -217,7 +217,9 @@ count from the mean arrival at the port registers, not at all registers:
 in sign-off's clocks check of that build the 687 ``core_clk`` port
 registers have a mean of 434.9 ps at SS, 337.0 ps at TT and 284.7 ps at FF,
 and the 22 ``ring_clk`` port registers 162.0, 123.5 and 104.0 ps, each port
-register within 29.0 ps of its mean at SS (band 41.65 ps). The chip's tree
+register within 29.0 ps of its mean at SS (band 41.65 ps); the build of
+32ac3a2 reads 434.5, 336.6 and 284.2 ps for ``core_clk`` and 161.3, 122.9
+and 103.5 ps for ``ring_clk``, within 26.9 ps at SS. The chip's tree
 must therefore reach the block's ``core_clk`` pin about 435 ps at SS
 (285 ps at FF) ahead of the fabric's and the display pipe's port
 registers. The hand-off SDC states the same offset, and the views session
@@ -229,10 +231,12 @@ in OpenROAD and OpenSTA (``runs/views_readback_f7fd743.txt``).
 
 The main registers spread 71.1 ps at SS and 50.9 ps at FF after the ECO
 stage's skew trim, within the design goal of 83.3 ps. Hold inside the block
-has +0.36 ps at FF at its worst (a lane register into a tile-cache bank's
-write data): a chip that times both instances flat may read hold inside
-the block a few picoseconds worse than the block alone, and then needs an
-ECO of the block, since the block leaves no hold margin of its own.
+has +5.0 ps at FF at its worst on the build of 32ac3a2: the ECO stage
+brings every endpoint back to the flow's hold margin of 5 ps
+(``runs/build_32ac3a2.rst``), since a chip that times both instances flat
+may read hold inside the block a few picoseconds worse than the block
+alone. Release 1.0 left +0.36 ps at FF (a lane register into a tile-cache
+bank's write data) and no margin of its own.
 
 In shift both clock pins run at 100 MHz. The block has no scan clock pins of
 its own, and the chip must be able to drive ``core_clk`` and ``ring_clk``

@@ -452,6 +452,36 @@ the clock tree on.
      -
      -
      -
+   * - router gcells probe on the release's global route: split in two, and two a side merged, 14 threads (``route_memory_gcells.rst``)
+     - 1870a3a's global route
+     - route, pass 0 (split: stopped before 20%; merged: 47,481 violations, then stopped in pass 1)
+     -
+     -
+     -
+     -
+     - first pass 20.6 GB at 10% split; 20.3 GB at 20% and 30.1 GB peak merged, against 34.1 GB and 47.1 GB on the stock gcells
+     -
+     -
+   * - ECO repair to the hold margin, probe on the release's last ECO round (``eco_hold_margin_1.0.rst``)
+     - 32ac3a2's ``flow/eco_repair.tcl`` on 1870a3a's build
+     - one ECO round's repair, database not routed
+     -
+     -
+     - 235 endpoints under 5 ps; 248 Vt swaps and 4 hold buffers
+     -
+     -
+     -
+     -
+   * - ``make signoff`` from detailed routing on, the earlier stages kept from the release build, no swap on the host (``build_32ac3a2.rst``, ``signoff_32ac3a2.txt``)
+     - 32ac3a2
+     - SIGNOFF PASS ldc, 28 checks passed, pending list empty; own scripts pass
+     - +2.0 at SS (TT +145.9, FF +214.2), func; shift at least +4.29 ns
+     - 0
+     - +5.0 ps at FF, +12.5 at SS, +9.2 at TT, both modes; no endpoint under 5 ps; 3,235 hold cells
+     - none at global route
+     - router 47,481, 6,560, 5,904, 149, 15, 0 in 49.1 min at 33.1 GB; ECO 34.1 min at 32.5 GB (171 endpoints under the margin, 208 Vt swaps and 3 hold buffers); host memory in use at most 32.8 GB, no swap; 2 h 40 min in all
+     - 136,091 standard cells
+     - 24,173.9
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per

@@ -22,16 +22,16 @@ ldc,bench_split_bursts,9
 ldc,bench_standby_end_ns,14416
 ldc,bench_standby_start_ns,4420
 ldc,bench_underflow_cycles,0
-ldc,cell_area_um2,24173.7
+ldc,cell_area_um2,24173.9
 ldc,core_area_um2,82529.8
 ldc,die_area_um2,85030.6
 ldc,excepted_endpoints,7392
 ldc,exceptions,20
-ldc,hold_slack_ns,0.000362
+ldc,hold_slack_ns,0.005003
 ldc,max_delays_ns,10.833
 ldc,period_ns,0.833
-ldc,power_mw,108.989
-ldc,setup_slack_ns,0.006588
+ldc,power_mw,108.928
+ldc,setup_slack_ns,0.002015
 ldc,synth_cells,116781
 ldc,timed_endpoints,148860
-ldc,wire_length_um,1.33025e+06
+ldc,wire_length_um,1.326e+06
