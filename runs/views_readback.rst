@@ -223,3 +223,9 @@ Not checked
 - Both models carry ``VDD`` and ``VSS`` as plain input pins without arcs,
   since ``write_timing_model`` writes no ``pg_pin``, and they mark the 21
   constant outputs by no function.
+
+The views of the build of 32ac3a2 (``build_32ac3a2.rst``) read back the
+same way with the same port counts, and the broken case was rejected
+again (``views_readback_32ac3a2.txt``). Their port budgets moved by at
+most 10 ps against f7fd743's (the AXI inputs' worst setup requirement
+at SS from -110.9 to -120.8 ps, the ring inputs' from -6.5 to -1.7 ps).
