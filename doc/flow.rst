@@ -881,7 +881,7 @@ session of its own, after one clock skew trim:
    incremental global route writes its own grid again), and places decap and
    filler after it as the route stage does. When the router stops on a pin
    without an access point it takes that net's wires out too and runs
-   again, up to three times.
+   again, up to four times a round.
 
 The stage fails with the count of setup, hold, slew and capacitance misses
 and router violations left (the endpoints under the hold margin are
@@ -890,6 +890,14 @@ left, so that make never takes a failed stage for a finished one; the last
 database then stays beside it as ``5_3_eco_failed.odb`` for reading. Every
 fix of the last violations is a scripted step that make rebuilds, never a
 hand edit of a database.
+
+The stage decides on path searches (``find_timing_paths``), never on the
+``worst slack`` and ``tns`` lines that its logs print. Right after Vt
+swaps in the same session those lines can be wrong: in ECO round 1 of the
+build of 32ac3a2 they read -5242.79 ps, the arrival time at a ring register
+whose input buffer had been swapped, read by the timer's worst-slack
+tracker before that endpoint's required time was computed again; the next
+path search read +2.01 ps (``runs/worst_slack_after_swap.rst``).
 
 Constraints
 -----------

@@ -482,6 +482,16 @@ the clock tree on.
      - router 47,481, 6,560, 5,904, 149, 15, 0 in 49.1 min at 33.1 GB; ECO 34.1 min at 32.5 GB (171 endpoints under the margin, 208 Vt swaps and 3 hold buffers); host memory in use at most 32.8 GB, no swap; 2 h 40 min in all
      - 136,091 standard cells
      - 24,173.9
+   * - worst-slack line after Vt swaps, ECO round 1 of that build again, 4 threads (``worst_slack_after_swap.rst``)
+     - 32ac3a2's build
+     - one ECO round's swaps, database not written
+     - -5242.79 printed after the swaps, a required time not yet computed; +2.01 after any path search
+     -
+     -
+     -
+     -
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
