@@ -492,6 +492,16 @@ the clock tree on.
      -
      -
      -
+   * - setup margin by Vt swaps, probe on that build's final database, 4 threads (``setup_margin_swaps.rst``)
+     - 32ac3a2's build
+     - swaps in one session, database not written
+     - +2.01 before, +10.37 after 2 swaps to a 10 ps target
+     -
+     - 0 endpoints under 5 ps before and after
+     -
+     -
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
