@@ -27,11 +27,11 @@ ldc,core_area_um2,82529.8
 ldc,die_area_um2,85030.6
 ldc,excepted_endpoints,7392
 ldc,exceptions,20
-ldc,hold_slack_ns,0.005003
+ldc,hold_slack_ns,0.004586
 ldc,max_delays_ns,10.833
 ldc,period_ns,0.833
 ldc,power_mw,108.928
-ldc,setup_slack_ns,0.002015
+ldc,setup_slack_ns,0.002902
 ldc,synth_cells,116781
 ldc,timed_endpoints,148860
-ldc,wire_length_um,1.326e+06
+ldc,wire_length_um,1.32597e+06
