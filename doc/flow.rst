@@ -680,57 +680,83 @@ no swap, the route stage held 33.1 GB at its peak and converged to 0
 violations after pass 5 in 49.1 minutes (47,481, 6,560, 5,904, 149, 15
 and 0 violations, against 42,798 to 0 after pass 6 in 45.9 minutes on the
 stock gcells), the ECO stage's router run 32.5 GB, and the host had at
-least 15.5 GB free throughout (``runs/build_32ac3a2.rst``). The route
+least 15.5 GB free throughout (``runs/build_32ac3a2.rst``). The release
+1.1 build, from an empty build folder, held 33.9 GB in the route (47,568
+to 0 violations after pass 5 in 56.0 minutes) and 33.4 GB in the ECO stage,
+and the host at most 33.9 GB in use (``runs/release_1.1.rst``). The route
 stage still runs with nothing else of size beside it.
 
 Every stage records its wall time and peak memory in
 ``build/ldc/logs/STAGE.time`` (``/usr/bin/time -v``), and ``make
-stage-times`` lists them. The build of 32ac3a2 took 49.1 minutes and
-33.1 GB for the route, 34.1 and 32.5 for the ECO stage, 3.3 and 4.3 for
-the final stage, 5.5 minutes for views and picture, 43.8 for the sign-off
-run and 24.3 for the own scripts, with no swap on the host
-(``runs/build_32ac3a2.rst``; the stages before it were kept from the
-release build). One ``make signoff`` on a clean checkout of the
-release commit 1870a3a, from an empty build folder, 8 threads and 14 for
-the routers (``runs/release_1.0.rst``):
+stage-times`` lists them. One ``make signoff`` on a clean checkout, from
+an empty build folder, 8 threads and 14 for the routers: of commit 875428d
+(release 1.1) on a host with no swap (``runs/release_1.1.rst``), and of
+commit 1870a3a (release 1.0), which routed on the stock gcells, on a host
+with a swap file (``runs/release_1.0.rst``). The ECO stage of release 1.1
+ran a third router run over the whole die for one hold buffer (16.6
+minutes for 2 nets).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - minutes
-     - peak memory (GB)
+     - release 1.1, minutes
+     - release 1.1, peak resident (GB)
+     - release 1.0, minutes
+     - release 1.0, peak resident (GB)
    * - synth
+     - 1.5
+     - 0.6
      - 1.2
      - 0.6
    * - floorplan, pdn
      - 0.4 and 0.2
      - 1.2 and 0.9
+     - 0.4 and 0.2
+     - 1.2 and 0.9
    * - grid check, VDD and VSS
+     - 0.9 and 0.9
+     - 2.1
      - 0.7 and 0.8
      - 2.1
    * - global, scan, place
+     - 4.0, 0.2 and 1.8
+     - 1.4, 0.7 and 1.5
      - 3.6, 0.2 and 1.6
      - 1.4, 0.7 and 1.5
    * - cts
+     - 8.7
+     - 3.1
      - 7.5
      - 3.1
    * - grt
+     - 30.7
+     - 5.0
      - 29.0
      - 5.0
-   * - route (router's own schedule, stopped at 0 violations after pass 6)
-     - 45.9
+   * - route (router's own schedule)
+     - 56.0, 0 violations after pass 5
+     - 33.9
+     - 45.9, 0 violations after pass 6
      - 48.9; swap in use from its first pass, at most 892 MB at a sample
-   * - eco (skew trim, two rounds, one router run over the whole die)
-     - 37.1
+   * - eco (skew trim, two rounds)
+     - 63.1, three router runs over the whole die
+     - 33.4
+     - 37.1, one router run
      - 48.7
    * - final, GDS, views and the layout picture
+     - 10.2
+     - 4.3
      - 8.3
      - 4.3
    * - sign-off run with ``--record``, then the own scripts
+     - 40.6 and 21.8
+     - not sampled apart
      - 40.5 and 20.5
      - about 28 in use on the host
    * - whole ``make signoff``
+     - 241.2 (4 h 1 min 9 s)
+     - 33.9; at most 33.9 in use on the host, no swap
      - 197.7 (3 h 17 min 39 s)
      - 48.9
 

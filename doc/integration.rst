@@ -219,7 +219,11 @@ registers have a mean of 434.9 ps at SS, 337.0 ps at TT and 284.7 ps at FF,
 and the 22 ``ring_clk`` port registers 162.0, 123.5 and 104.0 ps, each port
 register within 29.0 ps of its mean at SS (band 41.65 ps); the build of
 32ac3a2 reads 434.5, 336.6 and 284.2 ps for ``core_clk`` and 161.3, 122.9
-and 103.5 ps for ``ring_clk``, within 26.9 ps at SS. The chip's tree
+and 103.5 ps for ``ring_clk``, within 26.9 ps at SS, and the release 1.1
+build (commit 875428d) 435.2, 337.3 and 284.9 ps and 161.5, 123.1 and
+103.6 ps, within 26.6 ps at SS (``runs/release_1.1.rst``); its views read
+back with port budgets within 10.2 ps of 32ac3a2's
+(``runs/views_readback_875428d.txt``). The chip's tree
 must therefore reach the block's ``core_clk`` pin about 435 ps at SS
 (285 ps at FF) ahead of the fabric's and the display pipe's port
 registers. The hand-off SDC states the same offset, and the views session
@@ -230,12 +234,16 @@ constraints' input driver and derates. The views of that build read back
 in OpenROAD and OpenSTA (``runs/views_readback_f7fd743.txt``).
 
 The main registers spread 71.1 ps at SS and 50.9 ps at FF after the ECO
-stage's skew trim, within the design goal of 83.3 ps. Hold inside the block
-has +5.0 ps at FF at its worst on the build of 32ac3a2: the ECO stage
-brings every endpoint back to the flow's hold margin of 5 ps
-(``runs/build_32ac3a2.rst``), since a chip that times both instances flat
-may read hold inside the block a few picoseconds worse than the block
-alone. Release 1.0 left +0.36 ps at FF (a lane register into a tile-cache
+stage's skew trim on the build of f7fd743, and 69.4 and 49.5 ps on the
+release 1.1 build, within the design goal of 83.3 ps. The ECO stage
+repairs every endpoint that meets hold by less than the flow's hold
+margin of 5 ps, since a chip that times both instances flat may read hold
+inside the block a few picoseconds worse than the block alone: hold inside
+the block has +5.0 ps at FF at its worst on the build of 32ac3a2
+(``runs/build_32ac3a2.rst``), and +4.6 ps on the release 1.1 build, where
+one scan shift path between neighbours under the two delay chains of the
+always-on registers stayed under the margin after the last repair round
+(``runs/release_1.1.rst``). Release 1.0 left +0.36 ps at FF (a lane register into a tile-cache
 bank's write data) and no margin of its own.
 
 In shift both clock pins run at 100 MHz. The block has no scan clock pins of

@@ -61,7 +61,9 @@ off (``runs/power_report_f7fd743.txt``); the build of commit 32ac3a2, with
 the router's merged gcells and the ECO stage's hold margin, reads within
 0.12% of every figure (standard cells 52.889 against 52.948 mW on the
 workload at TT, 1.115 against 1.116 mW in standby, ratio 2.11% at TT and
-7.74% at SS; ``runs/power_report_32ac3a2.txt``). Standard cells
+7.74% at SS; ``runs/power_report_32ac3a2.txt``), and the release 1.1
+build (commit 875428d) reads 52.890 mW on the workload and 1.115 mW in
+standby at TT, the same ratios (``runs/power_report_875428d.txt``). Standard cells
 take each corner's Liberty (TT at 0.70 V and 25 C, SS at 0.63 V and 100 C).
 The SRAMs have a typical-only Liberty (0.70 V, 25 C), which serves at both
 corners, so every figure with an SRAM in it is an estimate.

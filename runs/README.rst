@@ -502,6 +502,26 @@ the clock tree on.
      -
      -
      -
+   * - release 1.1: ``make signoff`` on a clean clone from an empty build folder, no swap on the host (``release_1.1.rst``, ``signoff_875428d.txt``)
+     - 875428d
+     - SIGNOFF PASS ldc, 28 checks passed, pending list empty; own scripts pass
+     - +2.9 at SS (TT +145.6, FF +213.9), func; shift at least +4.29 ns
+     - 0
+     - +4.6 ps at FF, +12.3 at SS, +9.0 at TT, both modes; one endpoint under 5 ps; 3,236 hold cells
+     - none at global route
+     - router 47,568, 6,559, 6,020, 164, 16, 0 in 56.0 min at 33.9 GB; ECO 63.1 min at 33.4 GB (177 endpoints under the margin, 211 Vt swaps and 4 hold buffers, three router runs); host memory in use at most 33.9 GB, no swap; 4 h 1 min in all
+     - 136,092 standard cells
+     - 24,173.9
+   * - ``signoff run --release`` on that build, clean clone of 0ce5704 (``signoff_release_1.1.txt``)
+     - 0ce5704
+     - SIGNOFF PASS ldc, 29 checks passed, the record check (38 figures of ``signoff.csv``) included; 44.1 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per

@@ -229,3 +229,9 @@ same way with the same port counts, and the broken case was rejected
 again (``views_readback_32ac3a2.txt``). Their port budgets moved by at
 most 10 ps against f7fd743's (the AXI inputs' worst setup requirement
 at SS from -110.9 to -120.8 ps, the ring inputs' from -6.5 to -1.7 ps).
+The views of the release 1.1 build (commit 875428d, ``release_1.1.rst``)
+read back the same way with the same port counts, the broken case was
+rejected again, and both hand-off SDC files passed their check
+(``views_readback_875428d.txt``); their port budgets are within 10.2 ps of
+32ac3a2's (the largest move, the ring inputs' hold figure at SS, from
+97.2 to 87.0 ps).

@@ -8,30 +8,27 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the build of commit 32ac3a2, `make image-route`)](runs/ldc_route_32ac3a2.png)
+![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the release 1.1 build, commit 875428d, `make image-route`)](runs/ldc_route_875428d.png)
 
-**Release 1.0, signed off at `ldc`.** Release 1.0 is commit 1870a3a
-(tag `v1.0`). One `make signoff` on a clean checkout of that commit, from an
-empty build folder, took 3 h 18 min and gave `SIGNOFF PASS ldc: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
-`signoff/pending` empty and every own script passing; `signoff run
---release` on that build gave `SIGNOFF PASS ldc: 29 passed` (the record
-check included; `runs/release_1.0.rst`,
-`runs/signoff_release_1.0.txt`). Every count the stages log and every
-figure of the sign-off run (then recorded in `runs/signoff.csv`, which now
-holds the build of 32ac3a2's) is the same as on the earlier build of commit
-f7fd743 (`runs/signoff_f7fd743.txt`,
-`runs/measure_f7fd743.txt`). The RTL is frozen at commit 474edcd.
+**Release 1.1, signed off at `ldc`.** Release 1.1 is commit 0ce5704 (tag
+`v1.1`), whose flow, RTL, constraints and sign-off configuration are those
+of commit 875428d (the commits between change only `runs/` and
+`doc/flow.rst`). One `make signoff` on a clean checkout of 875428d, from an
+empty build folder, on a host with no swap at all, took 4 h 1 min and gave
+`SIGNOFF PASS ldc: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with `signoff/pending` empty and every own
+script passing; the host's memory in use stayed at or under 33.9 GB
+(detailed routing 33.9 GB resident, the ECO stage 33.4). `signoff run
+--release` on a clean checkout of 0ce5704 with that build gave
+`SIGNOFF PASS ldc: 29 passed` (the record check included) (`runs/release_1.1.rst`, `runs/signoff_875428d.txt`). The
+table below names that build's figures, which `runs/signoff.csv` holds.
+The RTL is frozen at commit 474edcd.
 
-**Since the release.** Commit 32ac3a2 routes on the router's gcells of two
-global gcells a side, which keeps the route stage at 33.1 GB resident (48.9 GB before),
-and has the ECO stage hold every endpoint to the hold margin of 5 ps. Its
-`make signoff`, on a build folder that held the release build's stages up
-to global routing and on a host with no swap at all, took 2 h 40 min and
-gave `SIGNOFF PASS ldc: 28 passed` with every own script passing
-(`runs/build_32ac3a2.rst`, `runs/signoff_32ac3a2.txt`). The table below
-names that build's figures; the release's stand in
-`runs/release_1.0.rst`.
+Release 1.0 (commit 1870a3a, tag `v1.0`, `runs/release_1.0.rst`) was
+signed off the same way but routed on the global router's gcells, which
+took the router to 48.9 GB, and needed swap on this host. Release 1.1
+routes on the router's gcells of two global gcells a side and has the ECO
+stage repair endpoints under the hold margin of 5 ps.
 
 The flow runs from synthesis through scan stitching, a clock tree built by
 structure (every register one leaf clock gate below the tree; commit
@@ -50,23 +47,23 @@ views.
 | output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 474edcd; again in the sign-off of f7fd743 |
 | misaligned layer 0 (limit of the cache geometry) | reported | 953 cycles | bench `workload_offset`, commit 474edcd; again in the sign-off of f7fd743 |
 | layer turned by 90 degrees at 1.25 texels/pixel (limit of the cache geometry) | reported | 44.3 cycles per pixel (45,319 cycles for 1,024 pixels) | bench `rotated`, commit 26cc9bb |
-| clock | 833 ps at SS, 0.63 V, 100 C | setup +2.0 ps at SS (a decoder register to a mesh SRAM's write data), +145.9 ps at TT, +214.2 ps at FF in func; shift mode at least +4.29 ns | `make signoff`, build of 32ac3a2, `signoff` slack (`runs/signoff_32ac3a2.txt`, `runs/worst_paths_32ac3a2.txt`) |
-| hold | met at every corner | +5.0 ps at FF (a tag register to its scan neighbour; no endpoint under the flow's 5 ps margin), +12.5 ps at SS, +9.2 ps at TT; both modes | `make signoff`, build of 32ac3a2, `signoff` slack |
-| data slew and capacitance (sign-off's electrical check) | at most 320 ps and the Liberty limits | 0 pins over at every corner and mode; worst slew 309.9 ps at FF, worst load 17.1 of 23.0 fF | `make signoff`, build of 32ac3a2, `signoff` electrical |
+| clock | 833 ps at SS, 0.63 V, 100 C | setup +2.9 ps at SS (a decoder register to a mesh SRAM's write data), +145.6 ps at TT, +213.9 ps at FF in func; shift mode at least +4.29 ns | `make signoff`, release 1.1 build (875428d), `signoff` slack (`runs/signoff_875428d.txt`, `runs/worst_paths_875428d.txt`) |
+| hold | met at every corner | +4.6 ps at FF (a configuration register to its scan neighbour, the one endpoint under the flow's 5 ps margin), +12.3 ps at SS, +9.0 ps at TT; both modes | `make signoff`, release 1.1 build (875428d), `signoff` slack |
+| data slew and capacitance (sign-off's electrical check) | at most 320 ps and the Liberty limits | 0 pins over at every corner and mode; worst slew 309.9 ps at FF, worst load 16.8 of 23.0 fF | `make signoff`, release 1.1 build (875428d), `signoff` electrical |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
-| outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.6 um2); starting utilization 51.5% | `make utilization`, build of 32ac3a2 (`runs/signoff_32ac3a2.txt`) |
-| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7, power on M8 and M9; the router converged by itself to 0 violations after pass 5 in 49.1 minutes on 14 threads, at 33.1 GB; 1,326,000 um of wire (sign-off's figure) | `make route`, build of 32ac3a2 (`runs/build_32ac3a2.rst`); `signoff` routing |
-| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk; shift simulation passes through every chain on the final netlist | `make scan-shift-final`, build of 32ac3a2 |
-| SLVT share | at most 32% | 1.6% of the cells | `make vt-mix`, build of 32ac3a2 |
-| static IR drop | at most 3% per rail | 0.90% on VDD (6.33 mV), 0.88% on VSS, static, with ideal supplies on the 14 M9 pin shapes of each rail | `make signoff`, build of 32ac3a2, `signoff` ir |
-| standby power over four-layer power | at most 15% | 2.11% at TT (standard cells 1.115 mW in standby against 52.889 mW on the workload), 7.74% at SS | `make standby-power` and `make power-report`, build of 32ac3a2 (`runs/power_report_32ac3a2.txt`) |
-| cells | about 117,000 in the plan after trial synthesis (first estimate 48,000); the sign-off's ceiling is 1.5 x 96,000 | 116,781 at synthesis; 136,091 standard cells on the final block (decap, filler and taps aside) | `make signoff` and `make power-report`, build of 32ac3a2 |
-| clock skew at the registers (design goal) | 83.3 ps (10% of the period) | main tree 72.1 ps at SS and 49.5 ps at FF, routed and extracted; mean insertion 464.5 ps at SS | `make clock-tree`, build of 32ac3a2 (`runs/build_32ac3a2.rst`) |
-| hold cells (design goal) | at most 5,000 from the clock tree on | 3,235 (2,498 at the tree stage, 734 after global routing, 3 in the ECO stage, which also made 208 Vt swaps for hold) | build of 32ac3a2 (`runs/build_32ac3a2.rst`) |
+| outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.6 um2); starting utilization 51.5% | `make utilization`, release 1.1 build (875428d) (`runs/signoff_875428d.txt`) |
+| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7, power on M8 and M9; the router converged by itself to 0 violations after pass 5 in 56.0 minutes on 14 threads, at 33.9 GB; 1,325,970 um of wire (sign-off's figure) | `make route`, release 1.1 build (875428d) (`runs/release_1.1.rst`); `signoff` routing |
+| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk; shift simulation passes through every chain on the final netlist | `make scan-shift-final`, release 1.1 build (875428d) |
+| SLVT share | at most 32% | 1.6% of the cells | `make vt-mix`, release 1.1 build (875428d) |
+| static IR drop | at most 3% per rail | 0.90% on VDD (6.33 mV), 0.88% on VSS, static, with ideal supplies on the 14 M9 pin shapes of each rail | `make signoff`, release 1.1 build (875428d), `signoff` ir |
+| standby power over four-layer power | at most 15% | 2.11% at TT (standard cells 1.115 mW in standby against 52.890 mW on the workload), 7.74% at SS | `make standby-power` and `make power-report`, release 1.1 build (875428d) (`runs/power_report_875428d.txt`) |
+| cells | about 117,000 in the plan after trial synthesis (first estimate 48,000); the sign-off's ceiling is 1.5 x 96,000 | 116,781 at synthesis; 136,092 standard cells on the final block (decap, filler and taps aside) | `make signoff` and `make power-report`, release 1.1 build (875428d) |
+| clock skew at the registers (design goal) | 83.3 ps (10% of the period) | main tree 69.4 ps at SS and 49.5 ps at FF, routed and extracted; mean insertion 465.2 ps at SS | `make clock-tree`, release 1.1 build (875428d) (`runs/release_1.1.rst`) |
+| hold cells (design goal) | at most 5,000 from the clock tree on | 3,236 (2,498 at the tree stage, 734 after global routing, 4 in the ECO stage, which also made 211 Vt swaps for hold) | release 1.1 build (875428d) (`runs/release_1.1.rst`) |
 | densest 10 um bin at global route (design goal) | at most 75% standard-cell area | 73.3% (4 bins above 70%) | `make density` on the global route of 190d79c, whose stage inputs are the same (`runs/density_grt_190d79c.txt`) |
-| port registers' clock spread | 41.65 ps (5% of the period) | 26.9 ps at SS, 19.3 at TT, 16.5 at FF; clock-pin slew at most 50.0 ps at TT (limit 60) | `make signoff`, build of 32ac3a2, `signoff` clocks |
-| DRC and LVS | no class of error beyond a stock block's | routing check, deck and LVS pass | `make signoff`, build of 32ac3a2, `signoff` routing, drc, lvs |
-| power on the workload | reported | 108.9 mW in sign-off's power check at TT; 108.1 mW by group in the power report (SRAM figures are estimates from typical-only views) | `make signoff` and `make power-report`, build of 32ac3a2 (`runs/power_report_32ac3a2.txt`, `doc/power.rst`) |
+| port registers' clock spread | 41.65 ps (5% of the period) | 26.6 ps at SS, 19.1 at TT, 16.7 at FF; clock-pin slew at most 50.0 ps at TT (limit 60) | `make signoff`, release 1.1 build (875428d), `signoff` clocks |
+| DRC and LVS | no class of error beyond a stock block's | routing check, deck and LVS pass | `make signoff`, release 1.1 build (875428d), `signoff` routing, drc, lvs |
+| power on the workload | reported | 108.9 mW in sign-off's power check at TT; 108.1 mW by group in the power report (SRAM figures are estimates from typical-only views) | `make signoff` and `make power-report`, release 1.1 build (875428d) (`runs/power_report_875428d.txt`, `doc/power.rst`) |
 
 ## Using it
 
@@ -97,9 +94,9 @@ router keeps each finished worker's checking data until its batch of up to
 1,024 workers is written back, so its memory follows the batch, not the
 thread count; on the global router's own gcells it held up to 48.9 GB
 resident (build of f7fd743). With the merged gcells a batch is one
-checkerboard colour of about 340 workers, and the route stage held
-33.1 GB and the ECO stage's router run 32.5 GB, on a host with no swap
-(`runs/route_memory_gcells.rst`, `runs/build_32ac3a2.rst`), within the
+checkerboard colour of about 340 workers, and in the release 1.1 build
+the route stage held 33.9 GB and the ECO stage 33.4 GB, on a host with no
+swap (`runs/route_memory_gcells.rst`, `runs/release_1.1.rst`), within the
 aim of 40 GB.
 
 ## Layout of the repository
@@ -119,14 +116,26 @@ aim of 40 GB.
 
 `signoff/pending` is empty: nothing of sign-off is open at `ldc`. Open:
 
-- the build of 32ac3a2 reran the stages from detailed routing on; a whole
-  `make signoff` of that commit from an empty build folder has not been
-  run (the release run of 1870a3a shows the earlier stages, which are
-  unchanged, from empty). Release 1.0 itself was routed on the global
-  router's gcells and needed swap on this host (`runs/release_1.0.rst`).
-- setup margin: the worst setup slack of that build is +2.0 ps at SS (a
-  decoder register to a mesh SRAM's write data), against +6.6 ps on the
-  release build; met, thin, and moved by the route.
+- setup margin: the worst setup slack of release 1.1 is +2.9 ps at SS (a
+  decoder register to a mesh SRAM's write data); met, thin, and moved by
+  the route, and the ECO stage holds no setup margin. A probe of the ECO
+  stage's own setup swaps with a 10 ps target on the build of 32ac3a2
+  took 2 swaps and lifted that build's worst setup slack from +2.0 to
+  +10.4 ps with hold unchanged (`runs/setup_margin_swaps.rst`); not
+  adopted, since no whole build of that change has run.
+- hold margin: one endpoint of release 1.1 meets hold by +4.6 ps at FF,
+  under the flow's margin of 5 ps (a scan shift path between neighbours
+  under the two delay chains of the always-on registers); the ECO stage
+  counts such endpoints and repairs them while rounds are left, but does
+  not fail on them.
+- repeatability: the clock-tree stage is not bit-exact at its pinned 8
+  threads. Two delay buffers of the tree stood in swapped orientations
+  against the release 1.0 build, from the same inputs, so later stages
+  differ by a few violations and picoseconds (`runs/release_1.1.rst`);
+  the cause in the placer's mirroring was not traced.
+- ECO router runs: each runs the detailed router's set-up over the whole
+  die; in release 1.1 they took 14.6 and 16.6 minutes, the second for 2
+  nets, of which 1.1 minutes were routing.
 
 The first detailed routing (build of 19df3e8) ended its first pass with
 60,764 violations, mostly M2 and M3 pin access in 10 um bins of up to 96%
