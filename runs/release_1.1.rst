@@ -110,7 +110,7 @@ tree (``delaybuf_4_`` and ``delaybuf_6_``) stand in swapped orientations
 databases differ a little: the global route logs the same counts, the
 first router pass left 47,568 violations against 47,481, and the figures
 below differ from the build of 32ac3a2's by a few picoseconds. The
-installed placer's mirroring is not repeatable at 8 threads here; the
+installed placer's mirroring did not repeat itself at 8 threads in this build; the
 cause was not traced.
 
 Router, pass by pass (violations after the pass, minutes, the router's
