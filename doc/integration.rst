@@ -277,7 +277,8 @@ about 280 core cycles at start-up and at least 600 in mid-traffic, and
        first copy then takes every committed set.
      - The ring side keeps its registers and sets. STATUS and TAKEN keep
        their last values until the next copy. A CTRL write during the reset
-       reaches the core when it ends.
+       reaches the core when it ends, and one whose transfer to the core had
+       started when the reset was asserted is lost.
    * - ``ring_rst_n``
      - ``cfg_out_valid`` falls with the pin and input bytes are dropped. Every
        register, set and fresh mark is zero. After the release the node

@@ -86,7 +86,9 @@ Every read uses ID 0, ``arsize`` 5 (32 bytes), ``arburst`` INCR,
 return in order. A tile is 320 bytes, ten beats, read as one burst, or as two
 bursts split on the beat where the tile crosses a 4 KB boundary. A mesh row is
 read as one burst of ``ceil(points / 8)`` beats. At most 40 bursts are
-outstanding.
+outstanding. Reads stay within the tile grid of an enabled layer and the mesh
+rows of an enabled layer that Warp mesh lists. Which tiles of that grid are
+read, and when, prefetch included, is the walker's choice.
 
 ``m_axi_rready`` may be low while the decoders are busy. A beat whose
 ``rresp`` is not OKAY (0) is taken as 32 zero bytes and sets the sticky
@@ -106,8 +108,11 @@ Pixel stream
 Pixels leave in raster order, frame after frame, on ``pix_valid`` and
 ``pix_ready``. ``pix_sof`` marks the first pixel of a frame and ``pix_eol`` the
 last pixel of each line. ``pix_valid`` is never withdrawn until the pixel is
-taken. The display takes at most one pixel every two core cycles, and the
-block delivers one pixel every two cycles or faster on cache hits. An
+taken. ``pix_ready`` may be high in any cycle. The panel's rate is one pixel
+every two core cycles, and on cache hits the block delivers one pixel every two
+cycles or faster, with four layers at up to 1.25 texels per pixel on either
+axis, for every active width, and while the walker's prefetched tiles are
+written into the cache. An
 *underflow* is a cycle of active video in which the display is ready and
 ``pix_valid`` is low.
 
@@ -223,8 +228,12 @@ read as zero and ignore writes. Reserved bits read as zero.
 
 Address bits that are ignored (TEX_BASE_LO bits 4:0, MESH_BASE_LO bits
 8:0) are not stored and read as zero. All registers reset to zero with
-``ring_rst_n``. The core's frame number
-resets to zero with ``core_rst_n``, and STATUS bit 16 clears with it.
+``ring_rst_n``, except STATUS bits 16 and 17, which show core state and
+follow it again from the fourth ring cycle after the release. ``core_rst_n``
+clears ``axi_error`` and closes any copy, so STATUS bits 16 and 17 read zero
+from the fourth ring cycle after it is asserted. STATUS bits 15:0 and the
+TAKEN registers keep their values until the next copy. The core's frame number
+resets to zero with ``core_rst_n``.
 
 Descriptor sets
 ~~~~~~~~~~~~~~~
@@ -245,8 +254,16 @@ TAKEN_GLOBAL and TAKEN_LAYERn then hold the number of the frame that took the
 set, so a controller can tell which frame first shows it.
 
 The active size and the layer sets take effect only at a frame start. CTRL is
-the exception. A write to CTRL reaches the core's frame control at once (a few
-core cycles), whether or not frames run.
+the exception. The ring side registers a CTRL write one ring cycle after byte
+5 and starts its transfer to the core on the next, or once the previous CTRL
+transfer has ended (about five ring cycles after that one started). The
+core's frame enable follows within four core cycles of the start, whether or
+not frames run, which is about 23 ns (28 core cycles) after byte 5.
+
+A copy opens with the core's request and counts in STATUS and TAKEN from the
+ring side's snapshot of the committed sets. A copy that a core reset cuts
+after the snapshot therefore shows its frame in STATUS and TAKEN, although the
+core never loaded it. One cut before the snapshot does not.
 
 Frame enable and standby
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,8 +271,12 @@ Frame enable and standby
 A global set with a non-zero active size must have been committed before
 the frame enable is first written to one, and again after a core reset.
 When the frame enable is written to one, the core wakes, copies the fresh sets
-and starts frame 1. Frame numbers count from one after a core reset and wrap from
-65535 to 0. Frames follow back to back while the enable stays one. When it is
+and starts frame 1. A frame starts only with a non-zero active width and
+height. After a copy that leaves either at zero (the first copy after a core
+reset while the ring is in reset, or one before any global set was
+committed), the core copies again for the same frame number until a copy
+brings a size, or until the frame enable is written to zero. Frame numbers
+count from one after a core reset and wrap from 65535 to 0. Frames follow back to back while the enable stays one. When it is
 written to zero, the frame in progress completes and is delivered, and the
 core enters standby once the last pixel has been accepted, every read has
 returned and every unit is idle. In standby its main clock tree is stopped, and
@@ -274,17 +295,26 @@ Resets
      - core domain
    * - ``ring_rst_n`` alone
      - all registers, all sets and the fresh marks to zero; input bytes are
-       dropped and ``cfg_out_valid`` is low while it is asserted
+       dropped and ``cfg_out_valid`` is low while it is asserted; a CTRL write
+       whose reply's byte 5 has not left the node when the reset is asserted is
+       lost, and one whose reply has left reaches the core
      - keeps running with its frame enable and active sets; an open copy is
-       abandoned and frames start with the active sets as they are; after the
-       reset only sets committed since then are copied
+       abandoned and frames start with the active sets as they are, if they
+       have a size; after the reset only sets committed since then are copied
    * - ``core_rst_n`` alone
-     - keeps its registers and sets; STATUS and TAKEN keep their last values
-       until the next copy
+     - keeps its registers and sets; STATUS bits 15:0 and TAKEN keep their last
+       values until the next copy; a CTRL write whose transfer has started
+       when the reset is asserted is lost, whether or not the core had
+       applied it, and one whose transfer has not started, or that is made
+       while the reset is asserted, reaches the core once the reset has ended
      - all state to reset: frames stop, the frame enable is zero, active sets
        are zero (every layer disabled); the first copy after it takes every
        committed set, fresh or not; frames start again at the next CTRL write of
-       one
+       one that reaches the core
+
+Each reset is specified for a pulse that spans at least one rising edge of
+its domain's clock. The synchronizer then holds the domain in reset for two
+more edges after the release.
 
 In test mode (``scan_mode`` high, ``scan_en`` low) the block works as in
 functional mode, except that the reset synchronizers are bypassed. Each
@@ -410,7 +440,8 @@ Where requests meet
    * - CTRL writes less than 100 ns apart
      - the core may skip the first; it always ends with the last value
    * - CTRL write during ``core_rst_n``
-     - reaches the core when the reset ends
+     - reaches the core when the reset ends; one still crossing when the reset
+       is asserted is lost (Resets)
    * - tile fetch and mesh fetch both waiting
      - the mesh fetch goes first; order among tile fetches is the walker's
    * - a lane read and a fill write on one bank in one cycle

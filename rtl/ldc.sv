@@ -50,6 +50,7 @@ module ldc #(
   // Resets and clocks
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic core_rst_ring_n;
   logic root_enable;
   logic root_open;
   logic core_gclk;
@@ -66,6 +67,15 @@ module ldc #(
     .rst_in_n  (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (ring_rst_sync_n)
+  );
+
+  // The core reset as the ring side of CTRL sees it. The assertion is
+  // asynchronous so that a core reset shorter than a ring cycle is not missed.
+  ldc_reset_sync u_core_reset_ring_sync (
+    .clk       (ring_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_ring_n)
   );
 
   // The root gate stays open during reset so that every register behind it
@@ -129,6 +139,7 @@ module ldc #(
     .core_clk         (core_clk),
     .core_gclk        (core_gclk),
     .core_rst_n       (core_rst_sync_n),
+    .core_rst_ring_n  (core_rst_ring_n),
     .frame_enable     (frame_enable),
     .copy_req         (copy_req),
     .copy_done        (copy_done),
@@ -163,6 +174,8 @@ module ldc #(
     .frame_enable (frame_enable),
     .copy_req     (copy_req),
     .copy_done    (copy_done),
+    .act_width    (act_width),
+    .act_height   (act_height),
     .frame_number (frame_number),
     .frame_start  (frame_start),
     .frame_end_ok (walker_frame_done & (&lane_frame_done) & mesh_idle),

@@ -17,6 +17,7 @@ module ldc_config (
   input  logic              core_clk,
   input  logic              core_gclk,
   input  logic              core_rst_n,
+  input  logic              core_rst_ring_n,
   output logic              frame_enable,
   input  logic              copy_req,
   output logic              copy_done,
@@ -246,7 +247,11 @@ module ldc_config (
     .q     (ctrl_ack_ring)
   );
 
-  assign ctrl_launch = ctrl_dirty && !ctrl_request && !ctrl_ack_ring;
+  // A core reset clears the core's acknowledge, so a request still raised
+  // when it ends would look new and apply CTRL a second time. The ring side
+  // therefore drops a raised request during a core reset, which loses that
+  // write, and holds a write made during the reset until the reset ends.
+  assign ctrl_launch = ctrl_dirty && !ctrl_request && !ctrl_ack_ring && core_rst_ring_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -260,7 +265,7 @@ module ldc_config (
       ctrl_dirty <= write_ctrl || (ctrl_dirty && !ctrl_launch);
       if (ctrl_launch) begin
         ctrl_request <= 1'b1;
-      end else if (ctrl_ack_ring) begin
+      end else if (ctrl_ack_ring || !core_rst_ring_n) begin
         ctrl_request <= 1'b0;
       end
     end

@@ -2,13 +2,17 @@
 // the root gate, and after four cycles frame control numbers the next frame,
 // has the descriptor sets copied and pulses frame_start. Frames follow back to
 // back while the enable is high. Once it is low, the root gate is closed at
-// the first drain point after the frame in progress has ended.
+// the first drain point after the frame in progress has ended. A frame starts
+// only with a non-zero active size; after a copy that leaves the width or the
+// height at zero, frame control asks for copies again until one brings a size.
 module ldc_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_enable,
   output logic        copy_req,
   input  logic        copy_done,
+  input  logic [11:0] act_width,
+  input  logic [11:0] act_height,
   output logic [15:0] frame_number,
   output logic        frame_start,
   input  logic        frame_end_ok,
@@ -29,6 +33,9 @@ module ldc_frame_ctrl (
   state_t     state;
   logic [1:0] wake_count;
   logic       next_frame;
+  logic       sized;
+
+  assign sized = act_width != 12'd0 && act_height != 12'd0;
 
   assign next_frame = (state == WAKE && frame_enable && wake_count == 2'd3)
                    || (state == RUN && frame_end_ok && frame_enable)
@@ -68,11 +75,16 @@ module ldc_frame_ctrl (
             wake_count <= wake_count + 2'd1;
           end
 
+          // The units count from the size minus one, so a frame of size zero
+          // would never end. Without a size the copy request stays high.
           COPY: begin
-            if (copy_done) begin
+            if (copy_done && sized) begin
               state <= START;
               copy_req <= 1'b0;
               frame_start <= 1'b1;
+            end else if (copy_done && !frame_enable) begin
+              state <= DRAIN;
+              copy_req <= 1'b0;
             end
           end
 

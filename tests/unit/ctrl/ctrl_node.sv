@@ -28,6 +28,7 @@ module ctrl_node #(
 
   logic        core_rst_sync_n;
   logic        ring_rst_sync_n;
+  logic        core_rst_ring_n;
   logic        root_enable;
   logic        reg_wr;
   logic        reg_rd;
@@ -55,6 +56,13 @@ module ctrl_node #(
     .rst_in_n  (ring_rst_n),
     .scan_mode (1'b0),
     .rst_out_n (ring_rst_sync_n)
+  );
+
+  ldc_reset_sync u_core_reset_ring_sync (
+    .clk       (ring_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (1'b0),
+    .rst_out_n (core_rst_ring_n)
   );
 
   ldc_clock_gate u_root_gate (
@@ -89,6 +97,7 @@ module ctrl_node #(
     .core_clk         (core_clk),
     .core_gclk        (core_gclk),
     .core_rst_n       (core_rst_sync_n),
+    .core_rst_ring_n  (core_rst_ring_n),
     .frame_enable     (frame_enable),
     .copy_req         (copy_req),
     .copy_done        (copy_done),
@@ -109,6 +118,8 @@ module ctrl_node #(
     .frame_enable (frame_enable),
     .copy_req     (copy_req),
     .copy_done    (copy_done),
+    .act_width    (act_width),
+    .act_height   (act_height),
     .frame_number (frame_number),
     .frame_start  (frame_start),
     .frame_end_ok (frame_done),
