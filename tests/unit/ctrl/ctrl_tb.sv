@@ -132,6 +132,11 @@ module ctrl_tb;
     always @(posedge core_clk[n]) begin
       if (frame_start[n]) begin
         frames[n]++;
+        if (act_width[n] == 12'd0 || act_height[n] == 12'd0) begin
+          $display("%t ERROR node %0d frame %0d starts with an active size of %0d by %0d", $time, n, frame_number[n],
+                   act_width[n], act_height[n]);
+          errors++;
+        end
         for (int s = 0; s < 5; s++) begin
           int v;
           v = version_of(n, s);
@@ -328,6 +333,7 @@ module ctrl_tb;
 
   int version [2][5];
   int commit_in_snapshot = 0;
+  logic replied;
 
   always @(posedge ring_clk) begin
     if (g_node[0].u_node.u_config.snapshot && g_node[0].u_node.u_config.commit != 0) commit_in_snapshot++;
@@ -552,6 +558,64 @@ module ctrl_tb;
       check_active(1, s, version[1][s], "first copy after core reset");
       check_taken(1, s, "TAKEN after core reset");
     end
+
+    // A CTRL write that the core has applied does not outlive a core reset
+    write(1, CTRL, 32'h0);
+    wait (g_node[1].u_node.root_enable === 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      count = frames[1];
+      replied = 1'b0;
+      fork
+        begin
+          write(1, CTRL, 32'h1);
+          replied = 1'b1;
+        end
+      join_none
+      @(posedge g_node[1].u_node.frame_enable);
+      repeat (2 * i) @(posedge core_clk[1]);
+      core_rst_n[1] = 1'b0;
+      repeat (10) @(posedge core_clk[1]);
+      core_rst_n[1] = 1'b1;
+      wait (replied);
+      repeat (100) @(posedge ring_clk);
+      if (g_node[1].u_node.frame_enable !== 1'b0 || frames[1] != count) begin
+        $display("%t ERROR CTRL applied before a core reset comes back after it (%0d frames)", $time,
+                 frames[1] - count);
+        errors++;
+      end
+    end
+    for (int s = 0; s < 5; s++) active_version[1][s] = 0;
+    write(1, CTRL, 32'h1);
+    wait_frames(1, 1);
+    for (int s = 0; s < 5; s++) check_active(1, s, version[1][s], "CTRL written after a core reset");
+
+    // A ring reset in the first copy after a core reset leaves the active
+    // size at zero; no frame starts until sets committed after it arrive
+    write(1, CTRL, 32'h0);
+    wait (g_node[1].u_node.root_enable === 1'b0);
+    core_rst_n[1] = 1'b0;
+    repeat (10) @(posedge core_clk[1]);
+    core_rst_n[1] = 1'b1;
+    for (int s = 0; s < 5; s++) active_version[1][s] = 0;
+    repeat (3) @(posedge ring_clk);
+    count = frames[1];
+    write(1, CTRL, 32'h1);
+    wait (g_node[1].u_node.u_config.copy_request);
+    ring_rst_n[1] = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_rst_n[1] = 1'b1;
+    repeat (200) @(posedge ring_clk);
+    if (frames[1] != count) begin
+      $display("%t ERROR %0d frames start with no set committed since the ring reset", $time, frames[1] - count);
+      errors++;
+    end
+    for (int s = 0; s < 5; s++) begin
+      version[1][s]++;
+      write_set(1, s, version[1][s]);
+    end
+    write(1, COMMIT, 32'h1f);
+    wait_frames(1, 1);
+    for (int s = 0; s < 5; s++) check_active(1, s, version[1][s], "sets committed after the ring reset");
 
     // Node 0 was not disturbed
     for (int s = 0; s < 5; s++) check_active(0, s, version[0][s], "other node");
