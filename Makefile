@@ -360,7 +360,7 @@ standby-power:
 	! CASE=tests/cases/power/workload_as_standby.sh ODB=$(MEASURE_ODB) NETLIST=$(MEASURE_NETLIST) \
 	  SPEF=$(MEASURE_SPEF) WORK=$(MEASURE)/power THREADS=$(POWER_THREADS) tests/power/run.sh 2>&1 \
 	  | tee $(REPORTS)/standby_power_case.txt
-	grep -q '^FAIL standby power ratio' $(REPORTS)/standby_power_case.txt
+	grep -q '^FAIL standby power ratio: over the target .* at SS ' $(REPORTS)/standby_power_case.txt
 
 # Power report of both workloads at TT and SS, from the final database,
 # netlist and parasitics as they stand. No stage is rebuilt for it, and it

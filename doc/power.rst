@@ -158,8 +158,9 @@ The standby ratio is the standard-cell power in the standby window over the
 standard-cell power in the workload window, at the same corner. Standard
 cells are the clock tree, the registers and the combinational logic, each
 with its leakage. The SRAMs are left out, since their figures rest on the
-typical-only view. The specification's limit is 15%, and the standby check
-(``make standby-power``) judges it at TT.
+typical-only view. The specification's limit is 15% at SS, where every
+target holds. The standby check (``make standby-power``) computes the ratio
+at SS and at TT and fails when either is above 15%.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +179,10 @@ typical-only view. The specification's limit is 15%, and the standby check
      - 46.40
      - 7.74%
 
-The TT ratio is the standby check's own figure on the same database. At SS
-the ratio is higher, because leakage (2.90 mW) then outweighs the always-on
-clock (0.54 mW), but it is still within the limit.
+These are the power report's figures on the final database of the release
+1.1 build (875428d, ``runs/power_report_875428d.txt``). At SS the ratio is
+higher, because leakage (2.90 mW) then outweighs the always-on clock (0.54
+mW), and SS is therefore the corner that decides the check.
 
 SRAM power
 ----------
@@ -228,7 +230,7 @@ when a run's activity covers less than 95% of the connected pins, when the
 parts of the clock tree do not add up to OpenSTA's clock group, or when the
 limits file has no ``power.macro_mw`` for each macro in the design. It
 states the ratio beside the limit but leaves the verdict to the standby
-check.
+check, which judges the same two corners.
 
 Not covered
 -----------

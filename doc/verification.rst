@@ -627,8 +627,8 @@ and that run must fail.
      - target
      - bad input
    * - ``tests/power/run.sh``
-     - standard-cell power in standby over that of the workload, typical
-       corner
+     - standard-cell power in standby over that of the workload, at SS
+       and at TT
      - at most 15%
      - ``workload_as_standby.sh``: the workload's activity taken as standby
    * - ``tests/physical/vt_mix.tcl``

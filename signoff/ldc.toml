@@ -84,7 +84,7 @@ reason = "the frame number and the take-all flag are written with the copy reque
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
-reason = "each raw reset is asserted asynchronously and released through its domain's reset synchronizer"
+reason = "each raw reset is asserted asynchronously and released through a reset synchronizer in each domain that takes it: core_rst_n also reaches the ring side of the CTRL transfer, which must see a core reset shorter than a ring cycle"
 
 # Points that no input reaches
 [[coverage.exclude]]

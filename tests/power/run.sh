@@ -1,5 +1,6 @@
 #!/bin/bash
-# Standby power ratio: standard-cell power in standby over that of the workload.
+# Standby power ratio: standard-cell power in standby over that of the workload,
+# at SS and TT.
 # With REPORT set, the power report of both workloads at TT and SS instead.
 set -euo pipefail
 
@@ -193,15 +194,20 @@ power() {
   echo "power at $corner in $((SECONDS - start)) s"
 }
 
+# The ratio is judged at both corners: the targets hold at SS, and TT is
+# the corner of the power on the workload that the plan quotes
 power tt "$TYPICAL_LIBS" "$WORK/$STANDBY_RUN.saif" "$WORK/$WORKLOAD_RUN.saif"
-read standby_mw standby_clock_mw standby_macro_mw standby_pins < "$WORK/$STANDBY_RUN.tt.figures"
-read workload_mw workload_clock_mw workload_macro_mw workload_pins < "$WORK/$WORKLOAD_RUN.tt.figures"
-
-ratio=$(python3 -c "print(f'{100 * $standby_mw / $workload_mw:.2f}')")
-printf 'standby    (%s run): standard cells %.3f mW (clock %.3f mW), macros %.3f mW, activity on %s%% of pins\n' \
-  "$STANDBY_RUN" "$standby_mw" "$standby_clock_mw" "$standby_macro_mw" "$standby_pins"
-printf 'workload   (%s run): standard cells %.3f mW (clock %.3f mW), macros %.3f mW, activity on %s%% of pins\n' \
-  "$WORKLOAD_RUN" "$workload_mw" "$workload_clock_mw" "$workload_macro_mw" "$workload_pins"
+power ss "$SLOW_LIBS" "$WORK/$STANDBY_RUN.saif" "$WORK/$WORKLOAD_RUN.saif"
+declare -A ratios
+for corner in tt ss; do
+  read standby_mw standby_clock_mw standby_macro_mw standby_pins < "$WORK/$STANDBY_RUN.$corner.figures"
+  read workload_mw workload_clock_mw workload_macro_mw workload_pins < "$WORK/$WORKLOAD_RUN.$corner.figures"
+  ratios[$corner]=$(python3 -c "print(f'{100 * $standby_mw / $workload_mw:.2f}')")
+  printf '%s standby    (%s run): standard cells %.3f mW (clock %.3f mW), macros %.3f mW, activity on %s%% of pins\n' \
+    "$corner" "$STANDBY_RUN" "$standby_mw" "$standby_clock_mw" "$standby_macro_mw" "$standby_pins"
+  printf '%s workload   (%s run): standard cells %.3f mW (clock %.3f mW), macros %.3f mW, activity on %s%% of pins\n' \
+    "$corner" "$WORKLOAD_RUN" "$workload_mw" "$workload_clock_mw" "$workload_macro_mw" "$workload_pins"
+done
 if [[ -z "$SPEF" ]]; then
   echo "note: parasitics estimated from placement, not extracted"
 fi
@@ -210,7 +216,6 @@ fi
 # The report states the ratio beside its target and leaves the verdict to
 # the check, so that it is written whatever the ratio.
 if [[ -n "$REPORT" ]]; then
-  power ss "$SLOW_LIBS" "$WORK/$STANDBY_RUN.saif" "$WORK/$WORKLOAD_RUN.saif"
   python3 tests/power/power_report.py --work "$WORK" \
     --workload $WORKLOAD_RUN $WORKLOAD_FROM $WORKLOAD_TO --standby $STANDBY_RUN $STANDBY_FROM $STANDBY_TO \
     --corner tt $(awk '{print $1}' <<< "$TYPICAL_LIBS") --corner ss $(awk '{print $1}' <<< "$SLOW_LIBS") \
@@ -221,8 +226,14 @@ if [[ -n "$REPORT" ]]; then
   exit 0
 fi
 
-if python3 -c "import sys; sys.exit(0 if $ratio <= $TARGET_PCT else 1)"; then
-  echo "PASS standby power ratio: $ratio%, target at most $TARGET_PCT%"
+over=""
+for corner in ss tt; do
+  if ! python3 -c "import sys; sys.exit(0 if ${ratios[$corner]} <= $TARGET_PCT else 1)"; then
+    over="$over ${corner^^} ${ratios[$corner]}%"
+  fi
+done
+if [[ -z "$over" ]]; then
+  echo "PASS standby power ratio: ${ratios[ss]}% at SS and ${ratios[tt]}% at TT, target at most $TARGET_PCT%"
 else
-  fail "$ratio%, target at most $TARGET_PCT%"
+  fail "over the target of at most $TARGET_PCT% at${over}"
 fi
