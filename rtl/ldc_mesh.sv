@@ -4,6 +4,8 @@
 // Each interpolator reads the two rows of its band column by column, turns
 // the points into a start value and step for every coordinate of each 32-pixel
 // cell, and then steps pixel by pixel, which is exact in modular arithmetic.
+// Two cell entries wait behind the cell being stepped, so the first cell of a
+// line is ready even when the line ends in a cell of a few pixels.
 module ldc_mesh (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -378,15 +380,15 @@ module ldc_mesh (
     logic coord_ready;
 
     // Column sequencer: for each line and mesh column, read the top and
-    // bottom word of every layer. A column other than the first claims the
-    // cell entry before its first read.
+    // bottom word of every layer. A column other than the first claims one of
+    // the two cell entries before its first read.
     logic [11:0]          sequence_line;
     logic [6:0]           sequence_column;
     logic [1:0]           third_top;
     logic [1:0]           third_bottom;
     logic [STEP_BITS-1:0] sequence_step;
-    logic                 entry_claimed;
-    logic                 entry_full;
+    logic [1:0]           entries_claimed;
+    logic                 entry_claim;
     logic                 entry_take;
     logic                 rows_ready;
     logic                 line_advanced;
@@ -400,7 +402,7 @@ module ldc_mesh (
     assign step_last = sequence_step == STEP_BITS'(2 * LAYERS - 1);
     assign read_request[i] = sequence_run[i]
                              & (sequence_step != '0
-                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | ~entry_claimed)));
+                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | ~entries_claimed[1])));
     assign read_address[i] = word_address(step_bottom ? third_bottom : third_top,
                                           {sequence_column[6:1], step_layer[0]});
 
@@ -421,18 +423,20 @@ module ldc_mesh (
       assign walker_macro = step_layer[1];
     end
 
+    assign entry_claim = read_grant[i] & (sequence_step == '0) & (sequence_column != 7'd0);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         sequence_run[i] <= 1'b0;
-        entry_claimed <= 1'b0;
+        entries_claimed <= 2'd0;
       end else if (frame_start) begin
         sequence_run[i] <= 1'b1;
-        entry_claimed <= 1'b0;
+        entries_claimed <= 2'd0;
       end else begin
-        if (read_grant[i] && sequence_step == '0 && sequence_column != 7'd0) begin
-          entry_claimed <= 1'b1;
-        end else if (entry_take) begin
-          entry_claimed <= 1'b0;
+        if (entry_claim && !entry_take) begin
+          entries_claimed <= entries_claimed + 2'd1;
+        end else if (entry_take && !entry_claim) begin
+          entries_claimed <= entries_claimed - 2'd1;
         end
         if (read_grant[i] && step_last && sequence_column == last_column && sequence_line == last_y) begin
           sequence_run[i] <= 1'b0;
@@ -603,27 +607,41 @@ module ldc_mesh (
       value_first <= rows_first;
     end
 
-    // Cell entry: the left column value and the step to the right one
-    logic [COORDS-1:0][20:0] entry_start;
-    logic [COORDS-1:0][20:0] entry_step;
+    // Cell entries: the left column value and the step to the right one.
+    // Cells fill and leave the two entries in turn.
+    logic [1:0][COORDS-1:0][20:0] entry_start;
+    logic [1:0][COORDS-1:0][20:0] entry_step;
+    logic [1:0]                   entry_full;
+    logic                         fill_slot;
+    logic                         take_slot;
+    logic                         cell_written;
+
+    assign cell_written = value_valid & ~value_first & (value_coord == COORD_BITS'(COORDS - 1));
 
     always_ff @(posedge clk) begin
       if (value_valid) begin
         column_value[value_coord] <= value_new;
         if (!value_first) begin
-          entry_start[value_coord] <= value_old;
-          entry_step[value_coord] <= value_delta;
+          entry_start[fill_slot][value_coord] <= value_old;
+          entry_step[fill_slot][value_coord] <= value_delta;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_full <= 1'b0;
-      end else if (frame_start || entry_take) begin
-        entry_full <= 1'b0;
-      end else if (value_valid && !value_first && value_coord == COORD_BITS'(COORDS - 1)) begin
-        entry_full <= 1'b1;
+      if (!rst_n || frame_start) begin
+        entry_full <= 2'b00;
+        fill_slot <= 1'b0;
+        take_slot <= 1'b0;
+      end else begin
+        if (cell_written) begin
+          entry_full[fill_slot] <= 1'b1;
+          fill_slot <= ~fill_slot;
+        end
+        if (entry_take) begin
+          entry_full[take_slot] <= 1'b0;
+          take_slot <= ~take_slot;
+        end
       end
     end
 
@@ -645,7 +663,7 @@ module ldc_mesh (
 
     assign transfer = coord_valid & coord_ready;
     assign frame_end = line_end & last_line;
-    assign entry_take = stream_active[i] & entry_full & (~coord_valid | (transfer & cell_end & ~frame_end));
+    assign entry_take = stream_active[i] & entry_full[take_slot] & (~coord_valid | (transfer & cell_end & ~frame_end));
     assign next_x = pixel_x + 12'd1;
     assign next_y = pixel_y + 12'd1;
 
@@ -693,8 +711,8 @@ module ldc_mesh (
     always_ff @(posedge clk) begin
       for (int c = 0; c < COORDS; c++) begin
         if (entry_take) begin
-          position[c] <= {entry_start[c], 5'd0};
-          step[c] <= entry_step[c];
+          position[c] <= {entry_start[take_slot][c], 5'd0};
+          step[c] <= entry_step[take_slot][c];
         end else if (transfer) begin
           position[c] <= prefix_add(position[c], 26'(signed'(step[c])), 1'b0);
         end
