@@ -4,8 +4,9 @@
 // Each interpolator reads the two rows of its band column by column, turns
 // the points into a start value and step for every coordinate of each 32-pixel
 // cell, and then steps pixel by pixel, which is exact in modular arithmetic.
-// Two cell entries wait behind the cell being stepped, so the first cell of a
-// line is ready even when the line ends in a cell of a few pixels.
+// In the lane interpolators two cell entries wait behind the cell being
+// stepped, so the first cell of a line is ready even when the line ends in a
+// cell of a few pixels.
 module ldc_mesh (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -377,6 +378,11 @@ module ldc_mesh (
     localparam int COORD_BITS = $clog2(COORDS);
     localparam int FIRST_LAYER = (i == 0) ? 0 : 2 * (i - 1);
 
+    // The walker takes a pixel a cycle against a lane's one in two, so a
+    // single cell entry keeps it ahead of the lanes, and only the lane
+    // interpolators carry a second one
+    localparam int ENTRIES = (i == 0) ? 1 : 2;
+
     logic coord_ready;
 
     // Column sequencer: for each line and mesh column, read the top and
@@ -402,7 +408,7 @@ module ldc_mesh (
     assign step_last = sequence_step == STEP_BITS'(2 * LAYERS - 1);
     assign read_request[i] = sequence_run[i]
                              & (sequence_step != '0
-                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | ~entries_claimed[1])));
+                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | entries_claimed != 2'(ENTRIES))));
     assign read_address[i] = word_address(step_bottom ? third_bottom : third_top,
                                           {sequence_column[6:1], step_layer[0]});
 
@@ -608,13 +614,13 @@ module ldc_mesh (
     end
 
     // Cell entries: the left column value and the step to the right one.
-    // Cells fill and leave the two entries in turn.
-    logic [1:0][COORDS-1:0][20:0] entry_start;
-    logic [1:0][COORDS-1:0][20:0] entry_step;
-    logic [1:0]                   entry_full;
-    logic                         fill_slot;
-    logic                         take_slot;
-    logic                         cell_written;
+    // Cells fill and leave the entries in turn.
+    logic [ENTRIES-1:0][COORDS-1:0][20:0] entry_start;
+    logic [ENTRIES-1:0][COORDS-1:0][20:0] entry_step;
+    logic [ENTRIES-1:0]                   entry_full;
+    logic                                 fill_slot;
+    logic                                 take_slot;
+    logic                                 cell_written;
 
     assign cell_written = value_valid & ~value_first & (value_coord == COORD_BITS'(COORDS - 1));
 
@@ -630,17 +636,17 @@ module ldc_mesh (
 
     always_ff @(posedge clk) begin
       if (!rst_n || frame_start) begin
-        entry_full <= 2'b00;
+        entry_full <= '0;
         fill_slot <= 1'b0;
         take_slot <= 1'b0;
       end else begin
         if (cell_written) begin
           entry_full[fill_slot] <= 1'b1;
-          fill_slot <= ~fill_slot;
+          fill_slot <= (ENTRIES > 1) & ~fill_slot;
         end
         if (entry_take) begin
           entry_full[take_slot] <= 1'b0;
-          take_slot <= ~take_slot;
+          take_slot <= (ENTRIES > 1) & ~take_slot;
         end
       end
     end

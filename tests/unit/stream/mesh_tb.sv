@@ -166,11 +166,31 @@ module mesh_tb;
   int walker_first = 0;
   int walker_last = 0;
 
+  // Paced lanes take a pixel every second cycle, as with two layers each on
+  // hits. From the second line on, a ready cycle without valid is a miss.
+  bit   paced = 1'b0;
+  logic pace_phase = 1'b0;
+  int   missed[2] = '{0, 0};
+
   always @(posedge clk) begin
     automatic int slow_lane = (lane_count[0] < lane_count[1]) ? lane_count[0] : lane_count[1];
     walker_coord_ready <= $urandom_range(0, 99) >= walker_busy && walker_count < slow_lane + lead;
+    pace_phase <= ~pace_phase;
     for (int k = 0; k < 2; k++) begin
-      lane_coord_ready[k] <= $urandom_range(0, 99) >= lane_busy && lane_count[k] < walker_count;
+      if (paced) begin
+        lane_coord_ready[k] <= pace_phase && lane_count[k] < walker_count;
+      end else begin
+        lane_coord_ready[k] <= $urandom_range(0, 99) >= lane_busy && lane_count[k] < walker_count;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (paced && lane_coord_ready[k] && !lane_coord_valid[k] && lane_count[k] >= int'(act_width)
+          && lane_count[k] < pixels) begin
+        missed[k]++;
+      end
     end
   end
 
@@ -242,6 +262,20 @@ module mesh_tb;
              cycle - start, real'(walker_last - walker_first) / real'(pixels));
   endtask
 
+  // Line rate with paced lanes: short last cells and single-cell lines
+  task automatic run_paced(input int width, input int height);
+    walker_busy = 0;
+    lead = 600;
+    paced = 1'b1;
+    missed = '{0, 0};
+    run_frame(width, height, 4'b1111);
+    paced = 1'b0;
+    if (missed[0] != 0 || missed[1] != 0) begin
+      fail($sformatf("paced frame %0dx%0d: lanes missed %0d and %0d pixel slots", width, height,
+                     missed[0], missed[1]));
+    end
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -256,6 +290,13 @@ module mesh_tb;
     run_frame(2160, 40, 4'b1111);
     run_frame(100, 130, 4'b0101);
     run_frame(40, 2160, 4'b1110);
+
+    run_paced(33, 40);
+    run_paced(34, 40);
+    run_paced(36, 40);
+    run_paced(20, 40);
+    run_paced(97, 100);
+    run_paced(2160, 4);
 
     // Random sizes, enables and back-pressure
     for (int f = 0; f < 14; f++) begin
