@@ -406,9 +406,11 @@ module ldc_mesh (
     assign step_layer = sequence_step[STEP_BITS-1:1];
     assign step_bottom = sequence_step[0];
     assign step_last = sequence_step == STEP_BITS'(2 * LAYERS - 1);
+    // Claims never exceed ENTRIES, so one bit of the count tells whether an
+    // entry is free, and the grant path sees no wider compare
     assign read_request[i] = sequence_run[i]
                              & (sequence_step != '0
-                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | entries_claimed != 2'(ENTRIES))));
+                                | (rows_ready & ~line_advanced & (sequence_column == 7'd0 | ~entries_claimed[ENTRIES-1])));
     assign read_address[i] = word_address(step_bottom ? third_bottom : third_top,
                                           {sequence_column[6:1], step_layer[0]});
 
