@@ -386,8 +386,8 @@ module ldc_mesh (
     logic coord_ready;
 
     // Column sequencer: for each line and mesh column, read the top and
-    // bottom word of every layer. A column other than the first claims one of
-    // the two cell entries before its first read.
+    // bottom word of every layer. A column other than the first claims a free
+    // cell entry before its first read.
     logic [11:0]          sequence_line;
     logic [6:0]           sequence_column;
     logic [1:0]           third_top;
@@ -406,6 +406,7 @@ module ldc_mesh (
     assign step_layer = sequence_step[STEP_BITS-1:1];
     assign step_bottom = sequence_step[0];
     assign step_last = sequence_step == STEP_BITS'(2 * LAYERS - 1);
+
     // Claims never exceed ENTRIES, so one bit of the count tells whether an
     // entry is free, and the grant path sees no wider compare
     assign read_request[i] = sequence_run[i]
