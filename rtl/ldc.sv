@@ -360,6 +360,7 @@ module ldc #(
 
   logic [1:0]        fill_wr_valid;
   logic [1:0]        fill_wr_ready;
+  logic [1:0]        fill_wr_written;
   logic [1:0]        fill_wr_urgent;
   logic [1:0]        fill_wr_column;
   logic [1:0][7:0]   fill_wr_addr;
@@ -378,6 +379,7 @@ module ldc #(
     .dec_texels      (dec_out_texels),
     .wr_valid        (fill_wr_valid),
     .wr_ready        (fill_wr_ready),
+    .wr_written      (fill_wr_written),
     .wr_urgent       (fill_wr_urgent),
     .wr_column       (fill_wr_column),
     .wr_addr         (fill_wr_addr),
@@ -426,6 +428,7 @@ module ldc #(
       .fill_addr        (fill_wr_addr[k]),
       .fill_top         (fill_wr_top[k]),
       .fill_bottom      (fill_wr_bottom[k]),
+      .fill_written     (fill_wr_written[k]),
       .sample_valid     (sample_wr_valid[k]),
       .sample_slot      (sample_wr_slot[k]),
       .sample_mask      (sample_wr_mask[k]),

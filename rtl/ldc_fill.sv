@@ -1,9 +1,10 @@
 // Cache fill. Each decoder's four channel records of a subblock collect into
-// that decoder's subblock buffer, which waits there for a write to the lane of
-// its layer while the decoder goes on with the next subblock. Each lane port
-// takes the two decoders in turn and keeps its choice until the lane accepts
-// it. A decoder stalls only when its fourth record finds the buffer still
-// full, and wr_urgent then asks the lane for a cycle.
+// that decoder's subblock buffer, which waits there for the lane of its layer
+// while the decoder goes on with the next subblock. Each lane port takes the
+// two decoders in turn, and a tile is done when the lane reports its fourth
+// subblock written. A decoder stalls only when its fourth record finds the
+// buffer still full, and after 63 such cycles wr_urgent asks the lane to make
+// room.
 module ldc_fill (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,6 +17,7 @@ module ldc_fill (
   input  logic [1:0][127:0] dec_texels,
   output logic [1:0]        wr_valid,
   input  logic [1:0]        wr_ready,
+  input  logic [1:0]        wr_written,
   output logic [1:0]        wr_urgent,
   output logic [1:0]        wr_column,
   output logic [1:0][7:0]   wr_addr,
@@ -88,6 +90,24 @@ module ldc_fill (
     end
   end
 
+  // Stall guard. Liveness does not need it, because a lane that stops
+  // issuing leaves its banks to the fill, but it bounds how long a stalled
+  // decoder holds up the in-order read stream.
+  logic [1:0][5:0] stall_count;
+  logic [1:0]      stall_long;
+
+  for (genvar d = 0; d < 2; d++) begin : g_stall
+    always_ff @(posedge clk) begin
+      if (!rst_n || !dec_stalled[d]) begin
+        stall_count[d] <= '0;
+      end else if (!stall_long[d]) begin
+        stall_count[d] <= stall_count[d] + 6'd1;
+      end
+    end
+
+    assign stall_long[d] = &stall_count[d];
+  end
+
   // Lane write ports. The owner of each port is registered, so the wide
   // select of the write data starts at a flop. It is chosen from the next
   // state of the subblock buffers, kept while a write waits, and alternates
@@ -118,7 +138,7 @@ module ldc_fill (
 
     assign wr_valid[l] = |candidate[l];
     assign lane_take[l] = wr_valid[l] && wr_ready[l];
-    assign wr_urgent[l] = |(candidate[l] & dec_stalled);
+    assign wr_urgent[l] = |(candidate[l] & stall_long);
 
     assign owner_layer = owner[l] ? block_layer[1] : block_layer[0];
     assign owner_slot = owner[l] ? block_slot[1] : block_slot[0];
@@ -148,19 +168,32 @@ module ldc_fill (
       end
     end
 
-    // Tile complete after its fourth subblock
+    // Tile complete once the lane has written its fourth subblock, which it
+    // writes after the other three
+    logic [1:0] taken_layer;
+    logic [5:0] taken_slot;
+    logic       taken_last;
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fill_done_valid[l] <= 1'b0;
-      end else begin
-        fill_done_valid[l] <= lane_take[l] && owner_subblock == 2'd3;
+      if (lane_take[l] && owner_subblock[0]) begin
+        taken_layer <= owner_layer;
+        taken_slot <= owner_slot;
+        taken_last <= owner_subblock == 2'd3;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lane_take[l]) begin
-        fill_done_layer[l] <= owner_layer;
-        fill_done_slot[l] <= owner_slot;
+      if (!rst_n) begin
+        fill_done_valid[l] <= 1'b0;
+      end else begin
+        fill_done_valid[l] <= wr_written[l] && taken_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (wr_written[l]) begin
+        fill_done_layer[l] <= taken_layer;
+        fill_done_slot[l] <= taken_slot;
       end
     end
   end

@@ -3,7 +3,8 @@
 // tile slots, reads at most one word from each of the four banks and runs
 // through a fixed bilinear pipeline into the sample file. The stages from the
 // bank command on hold together on one registered stall, the skid entry of
-// the output queue, so a held bank output keeps its data.
+// the output queue, so a held bank output keeps its data. Fill writes wait in
+// one slot per bank column and use the bank cycles that the passes leave free.
 module ldc_lane #(
   parameter int LANE = 0,
   parameter int PIXEL_SLOTS = 8,
@@ -32,6 +33,7 @@ module ldc_lane #(
   input  logic [7:0]                  fill_addr,
   input  logic [255:0]                fill_top,
   input  logic [255:0]                fill_bottom,
+  output logic                        fill_written,
   output logic                        sample_valid,
   output logic [SLOT_BITS-1:0]        sample_slot,
   output logic [1:0]                  sample_mask,
@@ -447,15 +449,13 @@ module ldc_lane #(
   assign held_ok = tag_check(issue_pass.check, slot_valid[issue_layer], walker_progress);
   assign new_ok = tag_check(pass_new.check, slot_valid[pass_layer], walker_progress);
 
-  // Issue. An urgent fill takes the cycle when it needs a bank of this pass.
-  // The request is seen a cycle late, which is safe because ldc_fill holds it
-  // until it is taken, and keeps the fill inputs off the pipeline enables.
+  // Issue. An urgent fill takes the cycle when this pass reads a bank that a
+  // fill slot still has to write. The request is seen a cycle late, which
+  // keeps the fill inputs off the pipeline enables.
   logic       urgent_held;
   logic [3:0] urgent_banks;
-  logic [3:0] fill_banks;
   logic       urgent_block;
 
-  assign fill_banks = fill_column ? 4'b1010 : 4'b0101;
   assign urgent_block = urgent_held && |(issue_pass.bank_read & urgent_banks);
   assign issue = issue_valid && issue_ok && !stall && !urgent_block;
   assign issue_load = foot_valid && (!issue_valid || issue);
@@ -515,36 +515,79 @@ module ldc_lane #(
     end
   end
 
-  // Fill writes. A write accepted in this cycle takes its banks in the next
-  // one, so it must not meet a read that fires there. A read held by the
-  // stall does not fire, and the fill may use its bank in the meantime; the
-  // bank output still keeps the held data because a write leaves it alone.
-  logic [3:0]   bank_read_next;
-  logic [3:0]   fill_write;
-  logic [7:0]   fill_addr_held;
-  logic [255:0] fill_top_held;
-  logic [255:0] fill_bottom_held;
+  // Fill slots, one for each bank column, so a subblock waits only on the
+  // two banks of its own column. A slot takes a subblock only when empty, so
+  // fill_ready does not wait for this cycle's issue. The top and bottom
+  // halves are then written on their own, each in the cycle after one in
+  // which the pass about to read leaves that bank alone. A read held by the
+  // stall does not fire, so the fill may use any bank then, and the held
+  // bank output keeps its data because a write leaves it alone.
+  logic [3:0]            bank_read_next;
+  logic [3:0]            bank_free;
+  logic                  fill_take;
+  logic [1:0][1:0]       fill_pending;
+  logic [1:0][1:0]       half_wanted;
+  logic [1:0][1:0]       half_write;
+  logic [1:0][1:0]       half_left;
+  logic [3:0]            fill_write;
+  logic [1:0][7:0]       fill_addr_held;
+  logic [1:0][255:0]     fill_top_held;
+  logic [1:0][255:0]     fill_bottom_held;
 
   assign bank_read_next = stall ? bank_read : (issue ? issue_pass.bank_read : 4'b0000);
-  assign fill_ready = !(|(bank_read_next & fill_banks)) || skid_valid_next;
+  assign bank_free = skid_valid_next ? 4'b1111 : ~bank_read_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_write <= 4'b0000;
-      urgent_held <= 1'b0;
-    end else begin
-      fill_write <= (fill_valid && fill_ready) ? fill_banks : 4'b0000;
-      urgent_held <= fill_valid && fill_urgent && !fill_ready;
+  // Written as a choice, not an index, so an unknown column after reset
+  // still gives a known ready
+  assign fill_ready = fill_column ? fill_pending[1] == 2'b00 : fill_pending[0] == 2'b00;
+  assign fill_take = fill_valid && fill_ready;
+
+  // The last subblock of a tile is not written before the column 0 slot has
+  // written what it held when the last subblock came, which may be the
+  // third. The tile is then complete once the last subblock is written.
+  logic last_hold;
+  logic last_hold_new;
+  logic last_wait;
+
+  assign last_hold_new = fill_take && fill_column && fill_addr[0] && fill_pending[0] != 2'b00;
+  assign last_wait = last_hold || last_hold_new;
+
+  // Half r of column c goes to bank 2 r + c
+  for (genvar c = 0; c < 2; c++) begin : g_fill_column
+    assign half_wanted[c] = fill_take && fill_column == 1'(c) ? 2'b11 : fill_pending[c];
+
+    for (genvar r = 0; r < 2; r++) begin : g_half
+      assign half_write[c][r] = half_wanted[c][r] && bank_free[2 * r + c] && (c == 0 || !last_wait);
+      assign half_left[c][r] = half_wanted[c][r] && !half_write[c][r];
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_take && fill_column == 1'(c)) begin
+        fill_addr_held[c] <= fill_addr;
+        fill_top_held[c] <= fill_top;
+        fill_bottom_held[c] <= fill_bottom;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    urgent_banks <= fill_banks;
-    if (fill_valid) begin
-      fill_addr_held <= fill_addr;
-      fill_top_held <= fill_top;
-      fill_bottom_held <= fill_bottom;
+    if (!rst_n) begin
+      fill_pending <= '0;
+      fill_write <= 4'b0000;
+      fill_written <= 1'b0;
+      urgent_held <= 1'b0;
+      last_hold <= 1'b0;
+    end else begin
+      fill_pending <= half_left;
+      last_hold <= last_wait && half_left[0] != 2'b00;
+      fill_write <= {half_write[1][1], half_write[0][1], half_write[1][0], half_write[0][0]};
+      fill_written <= half_wanted[1] != 2'b00 && half_left[1] == 2'b00;
+      urgent_held <= fill_urgent && half_left != '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    urgent_banks <= {half_left[1][1], half_left[0][1], half_left[1][0], half_left[0][0]};
   end
 
   // Tile-cache banks
@@ -554,13 +597,13 @@ module ldc_lane #(
     wire [255:0] write_data;
     wire [255:0] word;
 
-    assign write_data = b < 2 ? fill_top_held : fill_bottom_held;
+    assign write_data = b < 2 ? fill_top_held[b % 2] : fill_bottom_held[b % 2];
 
     ldc_sram_256x256 u_bank (
       .clk   (clk),
       .ce    (fill_write[b] || (bank_read[b] && !stall)),
       .we    (fill_write[b]),
-      .addr  (fill_write[b] ? fill_addr_held : bank_addr[b]),
+      .addr  (fill_write[b] ? fill_addr_held[b % 2] : bank_addr[b]),
       .wdata (write_data),
       .rdata (word)
     );
@@ -915,6 +958,6 @@ module ldc_lane #(
 
   assign idle = !(coord_main_valid || coord_spare_valid || foot_valid || issue_valid || bank_valid
                   || read_valid || select_valid || cross_valid || horizontal_valid || vertical_valid
-                  || head_valid || |fill_write);
+                  || head_valid || |fill_pending || |fill_write);
 
 endmodule

@@ -28,6 +28,7 @@ module ldc_decoder_fill_tb;
 
   logic [1:0]        wr_valid;
   logic [1:0]        wr_ready;
+  logic [1:0]        wr_written;
   logic [1:0]        wr_urgent;
   logic [1:0]        wr_column;
   logic [1:0][7:0]   wr_addr;
@@ -72,6 +73,7 @@ module ldc_decoder_fill_tb;
     .dec_texels      (dec_out_texels),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
+    .wr_written      (wr_written),
     .wr_urgent       (wr_urgent),
     .wr_column       (wr_column),
     .wr_addr         (wr_addr),
@@ -231,9 +233,15 @@ module ldc_decoder_fill_tb;
   end
 
   // Lane model: random read traffic that yields to urgent writes, always free
-  // at full rate
+  // at full rate. Each lane has a fill slot per bank column that takes a
+  // subblock only when empty, and may write it in the same cycle. A tile's
+  // last subblock is not written before the column 0 slot has written what it
+  // held when the last subblock came, and the column 1 slot reports each
+  // finished write a cycle later on wr_written.
   logic [1:0] lane_free;
   logic [1:0] lane_yield;
+  logic [1:0][1:0] slot_busy;
+  logic [1:0] last_hold;
 
   always @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -247,7 +255,32 @@ module ldc_decoder_fill_tb;
     end
   end
 
-  assign wr_ready = lane_free | (wr_urgent & lane_yield);
+  for (genvar l = 0; l < 2; l++) begin : g_lane_model
+    logic       free;
+    logic [1:0] take;
+    logic [1:0] wanted;
+    logic       hold_new;
+    logic [1:0] finish;
+
+    assign wr_ready[l] = !slot_busy[l][wr_column[l]];
+    assign free = lane_free[l] || (wr_urgent[l] && lane_yield[l]);
+    assign take = wr_valid[l] && wr_ready[l] ? (wr_column[l] ? 2'b10 : 2'b01) : 2'b00;
+    assign wanted = slot_busy[l] | take;
+    assign hold_new = take[1] && wr_addr[l][0] && slot_busy[l][0];
+    assign finish = {wanted[1] && free && !(last_hold[l] || hold_new), wanted[0] && free};
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        slot_busy[l] <= 2'b00;
+        last_hold[l] <= 1'b0;
+        wr_written[l] <= 1'b0;
+      end else begin
+        slot_busy[l] <= wanted & ~finish;
+        last_hold[l] <= (last_hold[l] || hold_new) && wanted[0] && !finish[0];
+        wr_written[l] <= finish[1];
+      end
+    end
+  end
 
   // Reset in mid-traffic
   always @(posedge clk) begin
@@ -263,6 +296,7 @@ module ldc_decoder_fill_tb;
 
   // Checks
   int pending [256];
+  int column_key [2][$];
   int subblock_next [TILES];
   logic [1:0]      done_expected;
   logic [1:0][7:0] done_key;
@@ -295,6 +329,8 @@ module ldc_decoder_fill_tb;
       end
       done_expected = '0;
       wr_waiting = '0;
+      column_key[0].delete();
+      column_key[1].delete();
       dec_waiting = '0;
     end else begin
       // tiles enter the table with their last beat
@@ -338,7 +374,8 @@ module ldc_decoder_fill_tb;
         end
       end
 
-      // fill done follows the fourth write by one cycle
+      // fill done follows the written pulse of the fourth subblock by one
+      // cycle
       for (int l = 0; l < 2; l++) begin
         if (fill_done_valid[l] != done_expected[l]
             || (done_expected[l] && {fill_done_layer[l], fill_done_slot[l]} != done_key[l])) begin
@@ -372,7 +409,22 @@ module ldc_decoder_fill_tb;
               errors++;
             end
             subblock_next[t] = s + 1;
-            if (s == 3) begin
+          end
+          if (wr_column[l]) begin
+            column_key[l].push_back(t >= 0 && s == 3 ? key : -1);
+          end
+        end
+      end
+
+      // the column 1 slot finishes in order
+      for (int l = 0; l < 2; l++) begin
+        if (wr_written[l]) begin
+          if (column_key[l].size() == 0) begin
+            $display("ERROR cycle %0d: lane %0d written with nothing taken", cycle, l);
+            errors++;
+          end else begin
+            key = column_key[l].pop_front();
+            if (key >= 0) begin
               done_expected[l] = 1'b1;
               done_key[l] = 8'(key);
               pending[key] = -1;

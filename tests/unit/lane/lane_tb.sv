@@ -32,6 +32,7 @@ module lane_tb;
   logic [1:0][7:0]        fill_addr;
   logic [1:0][255:0]      fill_top;
   logic [1:0][255:0]      fill_bottom;
+  logic [1:0]             fill_written;
   logic [1:0]                 sample_valid;
   logic [1:0][SLOT_BITS-1:0]  sample_slot;
   logic [1:0][1:0]            sample_mask;
@@ -74,6 +75,7 @@ module lane_tb;
       .fill_addr        (fill_addr[k]),
       .fill_top         (fill_top[k]),
       .fill_bottom      (fill_bottom[k]),
+      .fill_written     (fill_written[k]),
       .sample_valid     (sample_valid[k]),
       .sample_slot      (sample_slot[k]),
       .sample_mask      (sample_mask[k]),
@@ -200,6 +202,8 @@ module lane_tb;
   } fill_t;
 
   fill_t fill_queue [2][$];
+  fill_t column_queue [2][$];
+  int    block_writes [2][128];
   int    fill_accepted [2];
   int    fill_urgent_percent = 0;
   int    fill_gap_percent = 0;
@@ -238,14 +242,41 @@ module lane_tb;
       if (!rst_n) begin
         fill_valid[k] <= 1'b0;
         fill_urgent[k] <= 1'b0;
+        for (int t = 0; t < 128; t++) begin
+          block_writes[k][t] = 0;
+        end
       end else begin
-        if (fill_valid[k] && fill_ready[k]) begin
+        // A tile's last subblock goes to the column 1 slot, and the tile is
+        // reported only after all eight of its block writes. A rewrite queued
+        // right behind the same tile may start early, so its writes carry
+        // over. fill_done follows the written pulse by a cycle, and
+        // slot_valid by another.
+        for (int b = 0; b < 4; b++) begin
+          if (g_lane[k].u_lane.fill_write[b]) begin
+            block_writes[k][g_lane[k].u_lane.fill_addr_held[b % 2][7:1]]++;
+          end
+        end
+        if (fill_written[k]) begin
           fill_t done_write;
-          done_write = fill_queue[k].pop_front();
-          fill_accepted[k]++;
-          // fill_done the next cycle, slot_valid the one after
+          int tile;
+          done_write = column_queue[k].pop_front();
           if (done_write.tile_last) begin
+            tile = 64 * (done_write.layer % 2) + done_write.slot;
+            if (block_writes[k][tile] < 8) begin
+              $display("ERROR cycle %0d lane %0d: tile %0d reported after %0d block writes", cycle, k, tile,
+                       block_writes[k][tile]);
+              errors++;
+            end
+            block_writes[k][tile] -= 8;
             slot_rise[done_write.layer][done_write.slot] = 2;
+          end
+        end
+        if (fill_valid[k] && fill_ready[k]) begin
+          fill_t taken;
+          taken = fill_queue[k].pop_front();
+          fill_accepted[k]++;
+          if (taken.column) begin
+            column_queue[k].push_back(taken);
           end
         end
         if ((!fill_valid[k] || fill_ready[k]) && fill_queue[k].size() > 0
