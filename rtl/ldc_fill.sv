@@ -169,13 +169,24 @@ module ldc_fill (
     end
 
     // Tile complete once the lane has written its fourth subblock, which it
-    // writes after the other three
+    // writes after the other three. The lane may take a subblock and finish
+    // it in the same cycle, so the details of the one just taken bypass the
+    // registers.
     logic [1:0] taken_layer;
     logic [5:0] taken_slot;
     logic       taken_last;
+    logic [1:0] done_layer;
+    logic [5:0] done_slot;
+    logic       done_last;
+    logic       column_take;
+
+    assign column_take = lane_take[l] && owner_subblock[0];
+    assign done_layer = column_take ? owner_layer : taken_layer;
+    assign done_slot = column_take ? owner_slot : taken_slot;
+    assign done_last = column_take ? owner_subblock == 2'd3 : taken_last;
 
     always_ff @(posedge clk) begin
-      if (lane_take[l] && owner_subblock[0]) begin
+      if (column_take) begin
         taken_layer <= owner_layer;
         taken_slot <= owner_slot;
         taken_last <= owner_subblock == 2'd3;
@@ -186,14 +197,14 @@ module ldc_fill (
       if (!rst_n) begin
         fill_done_valid[l] <= 1'b0;
       end else begin
-        fill_done_valid[l] <= wr_written[l] && taken_last;
+        fill_done_valid[l] <= wr_written[l] && done_last;
       end
     end
 
     always_ff @(posedge clk) begin
       if (wr_written[l]) begin
-        fill_done_layer[l] <= taken_layer;
-        fill_done_slot[l] <= taken_slot;
+        fill_done_layer[l] <= done_layer;
+        fill_done_slot[l] <= done_slot;
       end
     end
   end

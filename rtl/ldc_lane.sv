@@ -552,6 +552,9 @@ module ldc_lane #(
   assign last_hold_new = fill_take && fill_column && fill_addr[0] && fill_pending[0] != 2'b00;
   assign last_wait = last_hold || last_hold_new;
 
+  // Column 1 slot done, with its last write in the next cycle
+  assign fill_written = half_wanted[1] != 2'b00 && half_left[1] == 2'b00;
+
   // Half r of column c goes to bank 2 r + c
   for (genvar c = 0; c < 2; c++) begin : g_fill_column
     assign half_wanted[c] = fill_take && fill_column == 1'(c) ? 2'b11 : fill_pending[c];
@@ -574,14 +577,12 @@ module ldc_lane #(
     if (!rst_n) begin
       fill_pending <= '0;
       fill_write <= 4'b0000;
-      fill_written <= 1'b0;
       urgent_held <= 1'b0;
       last_hold <= 1'b0;
     end else begin
       fill_pending <= half_left;
       last_hold <= last_wait && half_left[0] != 2'b00;
       fill_write <= {half_write[1][1], half_write[0][1], half_write[1][0], half_write[0][0]};
-      fill_written <= half_wanted[1] != 2'b00 && half_left[1] == 2'b00;
       urgent_held <= fill_urgent && half_left != '0;
     end
   end

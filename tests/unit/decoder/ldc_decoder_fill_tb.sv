@@ -236,8 +236,8 @@ module ldc_decoder_fill_tb;
   // at full rate. Each lane has a fill slot per bank column that takes a
   // subblock only when empty, and may write it in the same cycle. A tile's
   // last subblock is not written before the column 0 slot has written what it
-  // held when the last subblock came, and the column 1 slot reports each
-  // finished write a cycle later on wr_written.
+  // held when the last subblock came, and wr_written marks each cycle in
+  // which the column 1 slot finishes.
   logic [1:0] lane_free;
   logic [1:0] lane_yield;
   logic [1:0][1:0] slot_busy;
@@ -268,16 +268,15 @@ module ldc_decoder_fill_tb;
     assign wanted = slot_busy[l] | take;
     assign hold_new = take[1] && wr_addr[l][0] && slot_busy[l][0];
     assign finish = {wanted[1] && free && !(last_hold[l] || hold_new), wanted[0] && free};
+    assign wr_written[l] = finish[1];
 
     always @(posedge clk) begin
       if (!rst_n) begin
         slot_busy[l] <= 2'b00;
         last_hold[l] <= 1'b0;
-        wr_written[l] <= 1'b0;
       end else begin
         slot_busy[l] <= wanted & ~finish;
         last_hold[l] <= (last_hold[l] || hold_new) && wanted[0] && !finish[0];
-        wr_written[l] <= finish[1];
       end
     end
   end

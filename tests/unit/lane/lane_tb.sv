@@ -204,6 +204,7 @@ module lane_tb;
   fill_t fill_queue [2][$];
   fill_t column_queue [2][$];
   int    block_writes [2][128];
+  int    tile_reported [2] = '{-1, -1};
   int    fill_accepted [2];
   int    fill_urgent_percent = 0;
   int    fill_gap_percent = 0;
@@ -245,9 +246,11 @@ module lane_tb;
         for (int t = 0; t < 128; t++) begin
           block_writes[k][t] = 0;
         end
+        tile_reported[k] = -1;
       end else begin
-        // A tile's last subblock goes to the column 1 slot, and the tile is
-        // reported only after all eight of its block writes. A rewrite queued
+        // A tile's last subblock goes to the column 1 slot. Its written
+        // pulse comes a cycle before the last block write, and by then all
+        // eight of the tile's block writes must be done. A rewrite queued
         // right behind the same tile may start early, so its writes carry
         // over. fill_done follows the written pulse by a cycle, and
         // slot_valid by another.
@@ -256,27 +259,34 @@ module lane_tb;
             block_writes[k][g_lane[k].u_lane.fill_addr_held[b % 2][7:1]]++;
           end
         end
-        if (fill_written[k]) begin
-          fill_t done_write;
-          int tile;
-          done_write = column_queue[k].pop_front();
-          if (done_write.tile_last) begin
-            tile = 64 * (done_write.layer % 2) + done_write.slot;
-            if (block_writes[k][tile] < 8) begin
-              $display("ERROR cycle %0d lane %0d: tile %0d reported after %0d block writes", cycle, k, tile,
-                       block_writes[k][tile]);
-              errors++;
-            end
-            block_writes[k][tile] -= 8;
-            slot_rise[done_write.layer][done_write.slot] = 2;
+        if (tile_reported[k] >= 0) begin
+          if (block_writes[k][tile_reported[k]] < 8) begin
+            $display("ERROR cycle %0d lane %0d: tile %0d reported after %0d block writes", cycle, k,
+                     tile_reported[k], block_writes[k][tile_reported[k]]);
+            errors++;
           end
+          block_writes[k][tile_reported[k]] -= 8;
+          tile_reported[k] = -1;
         end
+        // a subblock may be taken and finished in the same cycle
         if (fill_valid[k] && fill_ready[k]) begin
           fill_t taken;
           taken = fill_queue[k].pop_front();
           fill_accepted[k]++;
           if (taken.column) begin
             column_queue[k].push_back(taken);
+          end
+        end
+        if (fill_written[k]) begin
+          fill_t done_write;
+          if (column_queue[k].size() == 0) begin
+            $display("ERROR cycle %0d lane %0d: written with nothing taken", cycle, k);
+            errors++;
+          end
+          done_write = column_queue[k].pop_front();
+          if (done_write.tile_last) begin
+            tile_reported[k] = 64 * (done_write.layer % 2) + done_write.slot;
+            slot_rise[done_write.layer][done_write.slot] = 2;
           end
         end
         if ((!fill_valid[k] || fill_ready[k]) && fill_queue[k].size() > 0
@@ -502,6 +512,8 @@ module lane_tb;
     end
   endtask
 
+  bit column_frame = 1'b0;
+
   task automatic setup_frame(input int width, input int height, input logic [3:0] enable, input bit warp);
     for (int l = 0; l < 4; l++) begin
       for (int s = 0; s < 64; s++) begin
@@ -521,7 +533,12 @@ module lane_tb;
       x = n % width;
       y = n / width;
       for (int l = 0; l < 4; l++) begin
-        if (warp) begin
+        if (column_frame) begin
+          // Texels 1 and 2 or 6 and 7 of rows 1 and 2, which read the two
+          // banks of column 0 or of column 1, changing every four pixels
+          pixel_u[n][l] = (n / 4) % 2 == 0 ? 18'(104) : 18'(424);
+          pixel_v[n][l] = 18'(104);
+        end else if (warp) begin
           pixel_u[n][l] = 18'(x * 80 + 16 * l + 5);
           pixel_v[n][l] = 18'(y * 32 + 8 * l + 40);
         end else begin
@@ -663,6 +680,35 @@ module lane_tb;
         end
         run_frame(cycles);
       end
+
+      // Every pass reads the two banks of one column while unchanged tiles
+      // are rewritten, so a tile's third subblock can wait in its slot while
+      // the fourth finds its own banks free. The fourth must still wait for
+      // the third.
+      for (int l = 0; l < 4; l++) begin
+        act_tex_width[l] <= 12'd256;
+        act_tex_height[l] <= 12'd16;
+        for (int s = 0; s < 64; s++) begin
+          slot_valid[l][s] = resident[l][s];
+        end
+      end
+      fill_gap_percent = 0;
+      fill_urgent_percent = 0;
+      coord_gap_percent = 0;
+      walker_percent = 100;
+      ready_percent = 100;
+      column_frame = 1'b1;
+      setup_frame(40, 12, 4'b1111, 1'b0);
+      column_frame = 1'b0;
+      fork
+        run_frame(cycles);
+        begin
+          repeat (100) @(posedge clk);
+          for (int r = 0; r < 24; r++) begin
+            queue_tile($urandom % 4, 1 + $urandom % 63, 1'b0);
+          end
+        end
+      join
     end
 
     while (fill_queue[0].size() + fill_queue[1].size() > 0) begin
