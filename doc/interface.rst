@@ -445,8 +445,9 @@ Where requests meet
    * - tile fetch and mesh fetch both waiting
      - the mesh fetch goes first; order among tile fetches is the walker's
    * - a lane read and a fill write on one bank in one cycle
-     - the read goes first; the fill waits, and takes a lane cycle only when
-       its buffer is full
+     - the read goes first; the fill waits for a cycle that leaves its bank
+       free, and takes a lane cycle only after a decoder has waited 63 cycles
+       for it
    * - a lane and the walker on one slot
      - a lane never reads a slot before the walker has passed the pixel, and
        the walker never reuses a slot before the lane that reads its layer

@@ -25,7 +25,10 @@ Frame sequence
 
 ``ldc_frame_ctrl`` (always-on clock) opens the root gate when the frame
 enable rises, waits four cycles, raises ``copy_req`` until ``copy_done``,
-then pulses ``frame_start`` for one cycle. The units load their frame state
+then pulses ``frame_start`` for one cycle. It does so only when the copy has
+left a non-zero ``act_width`` and ``act_height``; otherwise ``copy_req``
+stays high and the configuration copies again, so every unit may take the
+active size as 1 to 2160. The units load their frame state
 from the ``act_*`` registers at that pulse and hold it for the whole frame.
 The next frame starts once ``frame_end_ok`` is high: the walker has handled
 every pixel and has no slot pending (no tile read, decode or fill open), both
@@ -81,15 +84,17 @@ Units
    ``n div 4`` of the subblock). A raw tile is delivered in the same form.
 
 ``ldc_fill``
-   Assembles each subblock from its four channel records and writes it as two
-   4x2 blocks to the lane that owns the layer (layers 0 and 1 to lane 0, 2 and
+   Assembles each subblock from its four channel records and hands it to the
+   lane that owns the layer, which writes it as two 4x2 blocks (layers 0 and 1 to lane 0, 2 and
    3 to lane 1): ``wr_top`` (subblock rows 0 and 1) into bank ``column`` and
    ``wr_bottom`` (rows 2 and 3) into bank ``column + 2``, both at address
    ``{layer[0], slot, subblock row}``. ``column`` is the subblock's column.
    A block word holds texel (i, j) at bits ``32 (4 j + i) +: 32`` as
-   ``{A, B, G, R}``. ``wr_urgent`` asks the lane to give up a read cycle
-   because the fill buffer is full. ``fill_done_*`` pulses for a slot in the
-   cycle after its last write was accepted.
+   ``{A, B, G, R}``. ``wr_urgent`` rises when a decoder has been stalled for
+   63 cycles and asks the lane to hold back passes that read a bank its fill
+   slots still have to write. ``fill_done_*`` pulses for a slot in the cycle
+   after the lane reports on ``wr_written`` that the tile's fourth subblock
+   is written, which is the cycle of its last block write.
 
 ``ldc_lane``
    Owns its four ``ldc_sram_256x256`` banks. Bank ``b = {block y[0], block
@@ -100,9 +105,11 @@ Units
    none). A coordinate taken in cycle t gives its sample-file write in
    cycle t + 10 when nothing stalls. A zero-weight tap is replaced by its
    neighbour, so its slot is never checked and its word never read. It
-   stalls while a slot it needs is not valid. A read of a slot
-   that the tag stage saw valid follows every fill write accepted before
-   that. ``lane_progress`` counts the pixels whose bank reads are done.
+   stalls while a slot it needs is not valid. The lane holds one subblock
+   per bank column and writes each 4x2 block in a cycle whose bank the next
+   read leaves free. It writes a tile's fourth subblock only after the third,
+   so a read of a slot that the tag stage saw valid follows every block write
+   of its tile. ``lane_progress`` counts the pixels whose bank reads are done.
    ``frame_done`` is high from the write of the frame's last pixel until
    ``frame_start``. Lane 0 also sends each pixel's start-of-frame and
    end-of-line flags.
