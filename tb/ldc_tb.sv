@@ -27,6 +27,13 @@ module ldc_tb;
   localparam int LINE_CYCLES = 4500;
   localparam int ACTIVE_CYCLES = 4320;
 
+  // Hit rate: window length in pixels, the limit in cycles, and the time
+  // allowed after the last beat of tile rows 0 and 1 for decode, fill and a
+  // hit to reach the pixel port
+  localparam int HIT_WINDOW = 1000;
+  localparam int HIT_LIMIT = 2000;
+  localparam int HIT_SETTLE_CYCLES = 64;
+
   localparam int DISPLAY_ALWAYS = 0;
   localparam int DISPLAY_RASTER = 1;
   localparam int DISPLAY_RANDOM = 2;
@@ -221,6 +228,7 @@ module ldc_tb;
   // ring steps, so that every read can be traced to a tile or a mesh row
   logic [39:0] texture_base [$];
   int texture_tiles [$];
+  int texture_columns [$];
   logic [39:0] mesh_bases [$];
   int mesh_beats [$];
 
@@ -257,6 +265,7 @@ module ldc_tb;
         texture_base.push_back({layer_regs[layer][2][7:0], layer_regs[layer][1][31:5], 5'd0});
         texture_tiles.push_back((int'(layer_regs[layer][3][11:0]) + 7) / 8
                                 * ((int'(layer_regs[layer][3][27:16]) + 7) / 8));
+        texture_columns.push_back((int'(layer_regs[layer][3][11:0]) + 7) / 8);
       end
       if (offset >= 4) begin
         mesh_bases.push_back({layer_regs[layer][5][7:0], layer_regs[layer][4][31:9], 9'd0});
@@ -290,6 +299,18 @@ module ldc_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // Tile row of a texture read, or -1 for a mesh row
+  function automatic int tile_row(logic [39:0] addr);
+    longint offset;
+    for (int k = 0; k < texture_base.size(); k++) begin
+      offset = longint'(addr) - longint'(texture_base[k]);
+      if (texture_tiles[k] > 0 && offset >= 0 && offset < longint'(texture_tiles[k]) * 320) begin
+        return int'(offset / 320) / texture_columns[k];
+      end
+    end
+    return -1;
   endfunction
 
   // Fabric memory: a hash of the address, with the case's overlays and error beats
@@ -338,7 +359,9 @@ module ldc_tb;
   int r_stall_percent = 0;
   logic [39:0] burst_addr [$];
   int burst_beats [$];
+  int burst_row [$];
   longint burst_due [$];
+  longint top_rows_done [$];
   int beat_count = 0;
   int outstanding_peak = 0;
   longint bursts_total = 0;
@@ -353,6 +376,7 @@ module ldc_tb;
   logic [7:0] held_arlen = '0;
   logic [15:0] held_arfields = '0;
   bit quiet = 1'b0;
+  bit silent = 1'b0;
 
   always @(posedge core_clk) begin : fabric
     logic [39:0] addr;
@@ -362,6 +386,7 @@ module ldc_tb;
     if (!core_rst_n) begin
       burst_addr.delete();
       burst_beats.delete();
+      burst_row.delete();
       burst_due.delete();
       beat_count = 0;
       ar_waiting = 1'b0;
@@ -400,6 +425,10 @@ module ldc_tb;
         fail($sformatf("handshake outputs in standby: arvalid %b rready %b pix_valid %b",
                        m_axi_arvalid, m_axi_rready, pix_valid));
       end
+      if (silent && (m_axi_arvalid || pix_valid)) begin
+        fail($sformatf("read or pixel with no frame enabled: arvalid %b pix_valid %b", m_axi_arvalid,
+                       pix_valid));
+      end
       ar_waiting = m_axi_arvalid && !m_axi_arready;
       held_araddr = m_axi_araddr;
       held_arlen = m_axi_arlen;
@@ -415,8 +444,12 @@ module ldc_tb;
           error_beats_sent++;
         end
         if (beat_count == burst_beats[0]) begin
+          if (burst_row[0] == 0 || burst_row[0] == 1) begin
+            top_rows_done.push_back(cycle);
+          end
           burst_addr.pop_front();
           burst_beats.pop_front();
+          burst_row.pop_front();
           burst_due.pop_front();
           beat_count = 0;
         end
@@ -426,6 +459,7 @@ module ldc_tb;
       if (m_axi_arvalid && m_axi_arready) begin
         burst_addr.push_back(m_axi_araddr);
         burst_beats.push_back(int'(m_axi_arlen) + 1);
+        burst_row.push_back(tile_row(m_axi_araddr));
         burst_due.push_back(cycle + longint'(fabric_latency));
         bursts_total++;
         last_activity_cycle = cycle;
@@ -794,6 +828,7 @@ module ldc_tb;
   // Input packets are framed as the node frames them, for the delay check.
   int in_position = 0;
   longint in_start = 0;
+  event packet_framed;
 
   always @(posedge ring_clk) begin : ring_input_monitor
     if (!ring_rst_n || !cfg_in_valid) begin
@@ -808,6 +843,7 @@ module ldc_tb;
       in_position++;
       if (in_position == 6) begin
         in_position = 0;
+        -> packet_framed;
         if (!ring_raw) begin
           expect_start.push_back(in_start);
         end
@@ -900,7 +936,8 @@ module ldc_tb;
   int step_masks [int];
   int step_frames [int];
 
-  task automatic apply_step(input int step, input int image = -1, input bit repeat_writes = 1'b1);
+  task automatic apply_step(input int step, input int image = -1, input bit repeat_writes = 1'b1,
+                            input longint watch_limit = 200000);
     logic [87:0] entry;
     logic [7:0] op;
     logic [7:0] addr;
@@ -975,7 +1012,7 @@ module ldc_tb;
           copy_open_reads++;
         end
         ring_read(watch_addr, value);
-        if (cycle - start > 200000) begin
+        if (cycle - start > watch_limit) begin
           fail($sformatf("step %0d was never taken", step));
         end
       end
@@ -1003,29 +1040,91 @@ module ldc_tb;
 
   // Runs
 
+  // One frame a step, each at its own fabric latency. Every 1,000-pixel
+  // window within a frame is timed, from the first pixel that leaves
+  // HIT_SETTLE_CYCLES after the last beat of tile rows 0 and 1.
   task automatic run_hits();
+    int latency [7] = '{300, 20, 160, 300, 60, 240, 100};
     int first;
     int last;
-    fabric_latency = 300;
-    apply_step(0);
-    add_epoch(1, 0);
-    enable_frames(1'b1);
-    wait_frames(2);
-    enable_frames(1'b0);
-    wait_idle();
-    check_frames(2);
+    int start;
+    int windows;
+    int frame_worst_pixel;
+    longint previous_end;
+    longint settle;
+    longint span;
+    longint frame_worst;
+    longint worst;
+    int worst_frame;
+    int worst_pixel;
+    int measured;
 
-    // rate of the last frame once its last tile has arrived
-    first = frame_first[1];
-    while (first < pixel_log.size() && pixel_time[first] <= last_beat_cycle) begin
-      first++;
+    for (int step = 0; step < image_count; step++) begin
+      fabric_latency = latency[step % 7];
+      apply_step(step);
+      add_epoch(frame_first.size() + 1, step);
+      enable_frames(1'b1);
+      wait_frames(frame_first.size() + 1);
+      enable_frames(1'b0);
+      wait_idle();
     end
-    last = pixel_log.size() - 1;
-    if (last - first < 400) begin
-      fail($sformatf("only %0d pixels left after the last tile, too few to measure", last - first));
+    check_frames(image_count);
+
+    worst = 0;
+    worst_frame = 0;
+    worst_pixel = 0;
+    windows = 0;
+    measured = 0;
+    for (int f = 0; f < frame_first.size(); f++) begin
+      first = frame_first[f];
+      last = frame_end(f) - 1;
+      previous_end = f > 0 ? pixel_time[first - 1] : 0;
+      settle = -1;
+      foreach (top_rows_done[k]) begin
+        if (top_rows_done[k] > previous_end && top_rows_done[k] <= pixel_time[last]
+            && top_rows_done[k] > settle) begin
+          settle = top_rows_done[k];
+        end
+      end
+      start = first;
+      if (settle >= 0) begin
+        while (start <= last && pixel_time[start] <= settle + longint'(HIT_SETTLE_CYCLES)) begin
+          start++;
+        end
+      end
+      if (last - start < HIT_WINDOW) begin
+        fail($sformatf("frame %0d has %0d pixels after its first two tile rows, too few to measure",
+                       f + 1, last - start));
+      end
+      frame_worst = 0;
+      frame_worst_pixel = 0;
+      for (int k = start; k + HIT_WINDOW <= last; k++) begin
+        span = pixel_time[k + HIT_WINDOW] - pixel_time[k];
+        if (span > frame_worst) begin
+          frame_worst = span;
+          frame_worst_pixel = k - first;
+        end
+        windows++;
+      end
+      measured += last - start + 1;
+      $display("hit frame %0d: %0d pixels wide, latency %0d, windows from pixel %0d, worst %0d cycles from pixel %0d",
+               f + 1, image_width(image_of(f + 1)), latency[f % 7], start - first, frame_worst,
+               frame_worst_pixel);
+      if (frame_worst > worst) begin
+        worst = frame_worst;
+        worst_frame = f + 1;
+        worst_pixel = frame_worst_pixel;
+      end
     end
-    figure("hit_pixels_measured", last - first);
-    figure("hit_cycles_per_kpixel", (pixel_time[last] - pixel_time[first]) * 1000 / (last - first));
+    figure("hit_pixels_measured", measured);
+    figure("hit_windows", windows);
+    figure("hit_worst_frame", worst_frame);
+    figure("hit_worst_pixel", worst_pixel);
+    figure("hit_cycles_per_kpixel", worst);
+    if (worst > HIT_LIMIT) begin
+      fail($sformatf("%0d cycles for 1,000 pixels on hits, frame %0d from pixel %0d", worst,
+                     worst_frame, worst_pixel));
+    end
   endtask
 
   task automatic run_workload();
@@ -1308,6 +1407,156 @@ module ldc_tb;
     check_frames(-1);
   endtask
 
+  task automatic silent_stretch(input int cycles);
+    silent = 1'b1;
+    core_cycles(cycles);
+    silent = 1'b0;
+  endtask
+
+  // Writes CTRL to one and asserts core_rst_n in the middle of the given core
+  // cycle after the ring edge that samples the write's byte 5.
+  task automatic ctrl_with_core_reset(input int delay, input int hold);
+    ring_write(REG_CTRL, 32'd1);
+    @(packet_framed);
+    core_cycles(delay);
+    #(core_high_ns / 2.0);
+    core_rst_n = 1'b0;
+    drop_open_frame();
+    core_cycles(hold);
+    #(core_high_ns / 2.0);
+    core_rst_n = 1'b1;
+    ring_flush();
+  endtask
+
+  // After a core reset every set is committed again and CTRL written to one.
+  // The first two frames must show the new sets, with every set taken by frame 1.
+  task automatic restart_after_core_reset(input int step);
+    apply_step(step);
+    add_epoch(frame_number_base + 1, step);
+    enable_frames(1'b1);
+    wait_frames(frame_number_base + 2, 40000);
+    enable_frames(1'b0);
+    wait_idle();
+    read_expect(REG_STATUS, 32'h0000_ffff, 32'(frame_first.size() - frame_number_base),
+                "status after the restart");
+    for (int k = 0; k < 5; k++) begin
+      read_expect(REG_TAKEN_GLOBAL + 8'(k), 32'hffff_ffff, 32'd1, "taken after the restart");
+    end
+  endtask
+
+  task automatic run_reset_ctrl();
+    int holds [6] = '{10, 100, 37, 64, 20, 85};
+    int step;
+    logic [31:0] status;
+    fabric_latency = 200;
+    step = 0;
+    apply_step(step);
+    add_epoch(1, step);
+    enable_frames(1'b1);
+    wait_frames(1);
+    enable_frames(1'b0);
+    wait_idle();
+
+    // From standby, the reset comes once the write has reached the core. The
+    // write is lost, and STATUS keeps its frame number.
+    for (int delay = 28; delay <= 34; delay++) begin
+      ring_read(REG_STATUS, status);
+      ctrl_with_core_reset(delay, 10);
+      silent_stretch(5000);
+      read_expect(REG_STATUS, 32'h0000_ffff, 32'(status[15:0]), "status after a lost CTRL write");
+      step = 1 - step;
+      restart_after_core_reset(step);
+    end
+
+    // With frames running, a ring reset clears the ring side and CTRL is
+    // written to one again just before the core reset. Whether or not the
+    // write takes effect, no frame may start on the zero sets.
+    for (int k = 0; k < 6; k++) begin
+      enable_frames(1'b1);
+      wait_frames(frame_first.size() + 2);
+      ring_reset_pulse();
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b1;
+      ring_forget();
+      ring_idle(2);
+      ctrl_with_core_reset(10 + 4 * k, holds[k]);
+      silent_stretch(5000);
+      step = 1 - step;
+      restart_after_core_reset(step);
+    end
+    check_frames(-1);
+  endtask
+
+  // A ring reset just after the first CTRL write that follows a core reset.
+  // Step 0 is 8 by 2 pixels and step 1, committed after the ring reset,
+  // 16 by 4, so frames are told apart by their pixel count.
+  task automatic run_reset_copy();
+    int ring_delays [5] = '{24, 33, 42, 51, 60};
+    int ring_holds [5] = '{1, 5, 2, 4, 3};
+    int core_holds [5] = '{10, 100, 55, 30, 75};
+    int taken_frame;
+    longint start;
+    bit seen;
+    fabric_latency = 150;
+    for (int k = 0; k < 5; k++) begin
+      @(posedge core_clk);
+      #(core_high_ns / 2.0);
+      core_rst_n = 1'b0;
+      drop_open_frame();
+      core_cycles(core_holds[k]);
+      #(core_high_ns / 2.0);
+      core_rst_n = 1'b1;
+      ring_cycles(2);
+
+      apply_step(0);
+      add_epoch(frame_number_base + 1, 0);
+      ring_write(REG_CTRL, 32'd1);
+      @(packet_framed);
+      core_cycles(ring_delays[k]);
+      #(core_high_ns / 2.0);
+      ring_rst_n = 1'b0;
+      ring_forget();
+      ring_cycles(ring_holds[k]);
+      #1.0;
+      ring_rst_n = 1'b1;
+      ring_idle(2);
+      apply_step(1);
+
+      // frames of step 0 may come first, if its copy ended before the ring reset
+      start = cycle;
+      seen = 1'b0;
+      while (!seen) begin
+        @(posedge core_clk);
+        for (int f = frame_number_base; f < frame_first.size(); f++) begin
+          if (frame_end(f) - frame_first[f] >= image_pixels(1)) begin
+            seen = 1'b1;
+          end
+        end
+        if (cycle - start > 30000) begin
+          fail($sformatf("no frame of the sets committed after the ring reset (ring reset %0d cycles after CTRL)",
+                         ring_delays[k]));
+        end
+      end
+      enable_frames(1'b0);
+      wait_idle();
+
+      taken_frame = 0;
+      for (int f = frame_number_base; f < frame_first.size() && taken_frame == 0; f++) begin
+        if (frame_end(f) - frame_first[f] != image_pixels(0)) begin
+          taken_frame = f + 1 - frame_number_base;
+        end
+      end
+      add_epoch(frame_number_base + taken_frame, 1);
+      $display("ring reset %0d cycles after CTRL: step 1 taken by frame %0d", ring_delays[k],
+               taken_frame);
+      read_expect(REG_TAKEN_GLOBAL, 32'hffff_ffff, 32'(taken_frame), "taken after the ring reset");
+      read_expect(REG_STATUS, 32'h0000_ffff, 32'(frame_first.size() - frame_number_base),
+                  "status after the ring reset");
+    end
+    check_frames(-1);
+  endtask
+
   task automatic run_errors();
     fabric_latency = 120;
     read_expect(REG_STATUS, 32'h0001_0000, 32'h0, "axi_error before errors");
@@ -1538,6 +1787,8 @@ module ldc_tb;
     load_case();
     case (test_name)
       "workload", "workload_offset": watchdog_ns = 200000;
+      "hits", "reset_copy": watchdog_ns = 300000;
+      "reset_ctrl": watchdog_ns = 500000;
       default: watchdog_ns = 100000;
     endcase
     fork
@@ -1561,6 +1812,8 @@ module ldc_tb;
       "standby": run_standby();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
+      "reset_ctrl": run_reset_ctrl();
+      "reset_copy": run_reset_copy();
       "errors": run_errors();
       "edges": run_single_frame();
       "frames": run_frames();

@@ -191,17 +191,33 @@ def raw_tile(rng):
 
 # Runs
 
+# Frames of the hit-rate run: width, and u and v offsets in 12.4 units. Every
+# offset is an odd number of sixteenths, so no tap falls on a texel centre.
+# Widths 161, 194, 163 and 196 end each line with a mesh cell of 1 to 4
+# pixels.
+HIT_FRAMES = [(200, 5, 3), (150, 13, 7), (161, 7, 5), (194, 3, 9), (163, 11, 1), (196, 1, 3),
+              (177, 9, 11)]
+HIT_HEIGHT = 48
+
+
 def run_hits():
+    # Four layers at 1.25 texels per pixel on both axes over 256 by 64
+    # textures. A line of 150 to 200 pixels spans every one of the 32 tile
+    # columns, and the frame crosses all eight tile rows, so the walker
+    # fetches a new tile row of each layer every 6.4 lines.
     case = Case("hits")
-    width, height = 200, 12
     bases = [0x10_0000_0000, 0x23_4560_0040, 0x00_8000_0FA0, 0x7F_FFF0_0020]
-    case.size(width, height)
-    for layer in range(4):
-        mesh_base = 0x40_0000_0000 + 0x1000 * layer
-        case.mesh(mesh_base, width, height, 4 + 4 * layer, 4 + 2 * layer, 640, 0, 0, 640)
-        case.layer(layer, True, bases[layer], 256, 16, mesh_base)
-    case.commit(0x1F)
-    case.render()
+    for step, (width, u_offset, v_offset) in enumerate(HIT_FRAMES):
+        if step:
+            case.next_step()
+        case.size(width, HIT_HEIGHT)
+        for layer in range(4):
+            mesh_base = 0x40_0000_0000 + 0x1000 * layer + 0x10_0000 * step
+            case.mesh(mesh_base, width, HIT_HEIGHT, u_offset + 4 * layer, v_offset + 4 * layer, 640,
+                      0, 0, 640)
+            case.layer(layer, True, bases[layer], 256, 64, mesh_base)
+        case.commit(0x1F)
+        case.render()
     return case
 
 
@@ -318,6 +334,57 @@ def run_reset_ring():
     case.watch(2)
     case.layer(1, True, 0x0B_0800_0000, 112, 20, 0x0A_0000_1000)
     case.commit(0x04)
+    case.render()
+    return case
+
+
+def ctrl_sets(case, variant):
+    width, height = 64, 8
+    case.size(width, height)
+    for layer in range(4):
+        mesh_base = 0x21_0000_0000 + 0x1000 * layer + 0x10_0000 * variant
+        case.mesh(mesh_base, width, height, 10 + 6 * layer, 6 + 5 * layer + 40 * variant, 600, 0, 0,
+                  600)
+        case.layer(layer, True, 0x22_0000_0000 + 0x100_0000 * layer + 0x1000_0000 * variant, 96, 24,
+                   mesh_base)
+    case.commit(0x1F)
+
+
+def run_reset_ctrl():
+    # Two full sets of every descriptor. The bench commits them in turn, each
+    # time after a core reset, so each wake must show the sets committed last.
+    case = Case("reset_ctrl")
+    ctrl_sets(case, 0)
+    case.render()
+    case.next_step()
+    case.config.core_reset()
+    ctrl_sets(case, 1)
+    case.render()
+    return case
+
+
+def run_reset_copy():
+    # Step 0 is committed before the CTRL write that the ring reset follows.
+    # Step 1 is written after the ring reset, with CTRL written to one again.
+    # The bench tells their frames apart by size.
+    case = Case("reset_copy")
+    case.size(8, 2)
+    for layer in range(4):
+        mesh_base = 0x24_0000_0000 + 0x1000 * layer
+        case.mesh(mesh_base, 8, 2, 12 + 8 * layer, 10 + 4 * layer, 560, 0, 0, 560)
+        case.layer(layer, True, 0x25_0000_0000 + 0x100_0000 * layer, 40, 16, mesh_base)
+    case.commit(0x1F)
+    case.render()
+
+    case.next_step()
+    case.config.ring_reset()
+    case.size(16, 4)
+    for layer in range(4):
+        mesh_base = 0x24_0010_0000 + 0x1000 * layer
+        case.mesh(mesh_base, 16, 4, 30 + 6 * layer, 14 + 8 * layer, 600, 0, 0, 600)
+        case.layer(layer, True, 0x25_8000_0000 + 0x100_0000 * layer, 40, 16, mesh_base)
+    case.commit(0x1F)
+    case.reg(CTRL, 1)
     case.render()
     return case
 
@@ -756,6 +823,8 @@ RUNS = {
     "standby": run_standby,
     "reset_core": run_reset_core,
     "reset_ring": run_reset_ring,
+    "reset_ctrl": run_reset_ctrl,
+    "reset_copy": run_reset_copy,
     "errors": run_errors,
     "edges": run_edges,
     "frames": run_frames,
