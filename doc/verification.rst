@@ -28,7 +28,8 @@ Building and running
 
 A run passes when its last line is ``BENCH PASS``. The first failed check
 prints ``BENCH FAIL`` with the reason and ends the run. Every run has a
-watchdog (100 us of simulated time, 200 us for the two workload runs).
+watchdog (100 us of simulated time, 200 us for the two workload runs,
+300 us for ``hits`` and ``reset_copy`` and 500 us for ``reset_ctrl``).
 ``+verbose`` prints each ring byte.
 
 Case data
@@ -162,12 +163,15 @@ Runs
      - review findings
      - figures
    * - ``hits``
-     - 200 by 12 pixels, four layers at 1.25 texels per pixel on both axes
-       over 256 by 16 textures, which fit the 64 slots whole. Two frames,
-       display always ready. The rate is measured over the pixels of the
-       second frame that leave after its last tile beat.
+     - Seven frames of 48 lines, four layers at 1.25 texels per pixel on
+       both axes over 256 by 64 textures, with no tap on a texel centre.
+       Widths are 200, 150, 177 and 161, 194, 163, 196 (a last mesh cell of
+       1 to 4 pixels). Fabric latency 20 to 300 cycles, display always
+       ready. The run fails if any 1,000-pixel window takes more than 2,000
+       cycles (see below).
      - R10 (depth 32)
-     - ``hit_cycles_per_kpixel``, target at most 2,000
+     - ``hit_cycles_per_kpixel`` (the worst window), target at most 2,000;
+       ``hit_worst_frame``, ``hit_worst_pixel``, ``hit_windows``
    * - ``workload``
      - The sustained workload: 2,160 by 24 pixels. Layer 0 covers the width
        at one texel per pixel with texel centres on pixel centres. Layers 1
@@ -230,6 +234,32 @@ Runs
      - R3, D6
      - ``frames_in_ring_reset``, ``pixel_gap_before_ring_reset``,
        ``pixel_gap_in_ring_reset``
+   * - ``reset_ctrl``
+     - 64 by 8 pixel frames of four layers. From standby, CTRL is written to
+       one and ``core_rst_n`` is asserted for 10 cycles, 28 to 34 core cycles
+       after the ring edge that samples the write's byte 5. Then, with frames
+       running, ``ring_rst_n`` is pulsed, CTRL is written to one and
+       ``core_rst_n`` follows 10 to 30 cycles after byte 5, held 10 to 100
+       cycles. After each reset no read and no pixel may come for 5,000
+       cycles, and STATUS must keep its frame number where no copy can have
+       happened. Every set is then committed again, alternating between two
+       sets of descriptors, and CTRL written to one. The next two frames must
+       show the new sets, every TAKEN register must read 1 and STATUS must
+       read 2.
+     -
+     -
+   * - ``reset_copy``
+     - Five rounds, each a core reset of 10 to 100 cycles, then an 8 by 2
+       frame of four layers committed and CTRL written to one. ``ring_rst_n``
+       follows 24 to 60 core cycles after that write's byte 5, held 1 to 5
+       ring cycles. From the third ring edge after the release every set is
+       written again as 16 by 4 pixels with other textures, committed, and
+       CTRL written to one. A frame of the new sets must reach the pixel port
+       within 30,000 cycles. Frames of the first sets may come before it, if
+       their copy ended before the ring reset. TAKEN_GLOBAL must name the
+       first frame of the new sets.
+     -
+     -
    * - ``errors``
      - 64 by 32 pixels at one texel per pixel. Layer 1 holds directed tiles:
        every width 0 to 15 in whole tiles, mixed widths, and raw tiles.
@@ -302,11 +332,34 @@ Every run also prints ``cycles``, ``bursts``, ``beats`` and
 ``outstanding_peak``.
 
 The sign-off takes at most twelve runs from ``design.json``, so
-``rotated`` is listed in ``signoff/ldc.toml`` as an extra bench of the same
-testbench. The sign-off's coverage and mutant checks run it with the
-others and need it to pass, but its bench check does not run it and its
-figures do not reach the sign-off report, and a release run leaves it
-out. Its figures are read from the run's own output.
+``rotated``, ``reset_ctrl`` and ``reset_copy`` are listed in
+``signoff/ldc.toml`` as extra benches of the same testbench. The sign-off's coverage and mutant checks run it with the
+others and need them to pass, but its bench check does not run them and
+their figures do not reach the sign-off report, and a release run leaves
+them out. Their figures are read from the runs' own output.
+
+Hit rate
+~~~~~~~~
+
+The requirement of one pixel every two cycles holds on cache hits, so the
+rate is timed only once the tiles that the frame starts with are in. Tile
+rows 0 and 1 of every layer are fetched at the start of each frame, and
+the walker then fetches each further tile row while the lanes still read
+the rows above it. A frame at 1.25 texels per pixel moves to the next tile
+row every 6.4 lines, so these later fills fall inside the measured lines.
+
+The bench finds the tile row of each burst from its address, the layer's
+texture base and its width in tiles. For each frame it takes the last beat
+of any burst of tile rows 0 and 1 that arrives after the previous frame's
+last pixel. The measurement starts with the first pixel that leaves more
+than 64 cycles after that beat. The 64 cycles cover about 40 of decode and
+fill and 11 for a hit to reach the sample file, with the blender and the
+output register. From that pixel to the frame's last one, every window of
+1,000 consecutive pixels is timed from the acceptance of its first pixel to
+that of the pixel 1,000 places later. The figure is the largest such time
+over all frames, and the run prints the frame and pixel where it starts
+along with each frame's own worst window. Windows do not span two frames,
+because each frame starts with misses.
 
 Ring reset release
 ~~~~~~~~~~~~~~~~~~
@@ -481,9 +534,20 @@ The table gives the runs of the RTL as it stood when this page was written
      - seconds
      - figures
    * - ``hits``
-     - pass
-     - 0.2
-     - hit_cycles_per_kpixel 2000 over 1,119 pixels (target at most 2,000)
+     - fail
+     - 1.3
+     - hit_cycles_per_kpixel 5966 in frame 4 (194 by 48, latency 300),
+       2069 to 2151 in the other six (target at most 2,000); RTL of
+       474edcd, run of the bench of this page
+   * - ``reset_ctrl``
+     - fail
+     - 0.0
+     - a read after the first lost CTRL write (28 cycles); RTL of 474edcd
+   * - ``reset_copy``
+     - fail
+     - 0.4
+     - no frame of the new sets in the second round (ring reset 33 cycles
+       after CTRL); RTL of 474edcd
    * - ``workload``
      - pass
      - 2.0
@@ -600,9 +664,11 @@ Limits of the bench
 * The edge-of-lead frames test a slot's last use only in the few slots
   where the lines start. Other slots are reused along the lines too, but by
   then the lane is well past the old tile.
-* The hit rate is measured on one layout. It depends on the frame being
-  long enough after the last tile arrives (at least 400 pixels, or the run
-  fails).
+* The hit rate counts a frame only from 64 cycles after the last beat of
+  its tile rows 0 and 1. A frame with fewer than 1,000 pixels after that
+  point fails the run. The bench cannot see whether a later tap hit or
+  waited for its tile, so a miss inside the measured lines counts against
+  the rate.
 * The underflow target is judged from the figure. The ``workload`` run
   itself passes on correct pixels, so that a performance shortfall does not
   hide functional results.
