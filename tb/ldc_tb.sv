@@ -368,7 +368,6 @@ module ldc_tb;
   longint beats_total = 0;
   longint error_beats_sent = 0;
   longint split_bursts = 0;
-  longint last_beat_cycle = 0;
   longint last_activity_cycle = 0;
   longint first_read_cycle = -1;
   bit ar_waiting = 1'b0;
@@ -426,8 +425,8 @@ module ldc_tb;
                        m_axi_arvalid, m_axi_rready, pix_valid));
       end
       if (silent && (m_axi_arvalid || pix_valid)) begin
-        fail($sformatf("read or pixel with no frame enabled: arvalid %b pix_valid %b", m_axi_arvalid,
-                       pix_valid));
+        fail($sformatf("read or pixel with no frame enabled: arvalid %b pix_valid %b",
+                       m_axi_arvalid, pix_valid));
       end
       ar_waiting = m_axi_arvalid && !m_axi_arready;
       held_araddr = m_axi_araddr;
@@ -438,7 +437,6 @@ module ldc_tb;
       if (m_axi_rvalid && m_axi_rready) begin
         beat_count++;
         beats_total++;
-        last_beat_cycle = cycle;
         last_activity_cycle = cycle;
         if (m_axi_rresp != 2'd0) begin
           error_beats_sent++;
@@ -936,8 +934,7 @@ module ldc_tb;
   int step_masks [int];
   int step_frames [int];
 
-  task automatic apply_step(input int step, input int image = -1, input bit repeat_writes = 1'b1,
-                            input longint watch_limit = 200000);
+  task automatic apply_step(input int step, input int image = -1, input bit repeat_writes = 1'b1);
     logic [87:0] entry;
     logic [7:0] op;
     logic [7:0] addr;
@@ -1012,7 +1009,7 @@ module ldc_tb;
           copy_open_reads++;
         end
         ring_read(watch_addr, value);
-        if (cycle - start > watch_limit) begin
+        if (cycle - start > 200000) begin
           fail($sformatf("step %0d was never taken", step));
         end
       end
@@ -1107,7 +1104,7 @@ module ldc_tb;
         windows++;
       end
       measured += last - start + 1;
-      $display("hit frame %0d: %0d pixels wide, latency %0d, windows from pixel %0d, worst %0d cycles from pixel %0d",
+      $display("hit frame %0d: width %0d, latency %0d, from pixel %0d, worst %0d at pixel %0d",
                f + 1, image_width(image_of(f + 1)), latency[f % 7], start - first, frame_worst,
                frame_worst_pixel);
       if (frame_worst > worst) begin
@@ -1534,7 +1531,7 @@ module ldc_tb;
           end
         end
         if (cycle - start > 30000) begin
-          fail($sformatf("no frame of the sets committed after the ring reset (ring reset %0d cycles after CTRL)",
+          fail($sformatf("no frame of the sets committed after a ring reset %0d cycles after CTRL",
                          ring_delays[k]));
         end
       end
