@@ -165,8 +165,8 @@ Runs
    * - ``hits``
      - Seven frames of 48 lines, four layers at 1.25 texels per pixel on
        both axes over 256 by 64 textures, with no tap on a texel centre.
-       Widths are 200, 150, 177 and 161, 194, 163, 196 (a last mesh cell of
-       1 to 4 pixels). Fabric latency 20 to 300 cycles, display always
+       Widths are 200, 150 and 177, and 161, 194, 163 and 196, whose last
+       mesh cell holds 1 to 4 pixels. Fabric latency 20 to 300 cycles, display always
        ready. The run fails if any 1,000-pixel window takes more than 2,000
        cycles (see below).
      - R10 (depth 32)
@@ -333,8 +333,9 @@ Every run also prints ``cycles``, ``bursts``, ``beats`` and
 
 The sign-off takes at most twelve runs from ``design.json``, so
 ``rotated``, ``reset_ctrl`` and ``reset_copy`` are listed in
-``signoff/ldc.toml`` as extra benches of the same testbench. The sign-off's coverage and mutant checks run it with the
-others and need them to pass, but its bench check does not run them and
+``signoff/ldc.toml`` as extra benches of the same testbench. The
+sign-off's coverage and mutant checks run them with the others and need
+them to pass, but its bench check does not run them and
 their figures do not reach the sign-off report, and a release run leaves
 them out. Their figures are read from the runs' own output.
 
