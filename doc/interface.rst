@@ -109,10 +109,12 @@ Pixels leave in raster order, frame after frame, on ``pix_valid`` and
 ``pix_ready``. ``pix_sof`` marks the first pixel of a frame and ``pix_eol`` the
 last pixel of each line. ``pix_valid`` is never withdrawn until the pixel is
 taken. ``pix_ready`` may be high in any cycle. The panel's rate is one pixel
-every two core cycles, and on cache hits the block delivers one pixel every two
+every two core cycles. On cache hits the block delivers one pixel every two
 cycles or faster, with four layers at up to 1.25 texels per pixel on either
-axis, for every active width, and while the walker's prefetched tiles are
-written into the cache. An
+axis, at every active width of five pixels or more, and while the walker's
+prefetched tiles are written into the cache. At widths of one to four pixels
+a line takes up to nine cycles, because every line reads its mesh columns
+again from the mesh SRAM. An
 *underflow* is a cycle of active video in which the display is ready and
 ``pix_valid`` is low.
 
