@@ -335,7 +335,7 @@ The sign-off takes at most twelve runs from ``design.json``, so
 ``rotated``, ``reset_ctrl`` and ``reset_copy`` are listed in
 ``signoff/ldc.toml`` as extra benches of the same testbench. The
 sign-off's coverage and mutant checks run them with the others and need
-them to pass, but its bench check does not run them and
+them to pass, but its bench check and its gate-level runs do not run them,
 their figures do not reach the sign-off report, and a release run leaves
 them out. Their figures are read from the runs' own output.
 

@@ -38,12 +38,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the inferred clock gates take scan_en on their test enable in synthesis"
 
-# The bench's thirteenth run, beside the twelve of design.json: the rate of a
-# layer turned by 90 degrees, a limit of the cache geometry that is reported
+# Runs beside the twelve of design.json, which is as many as the bench check
+# takes: the rate of a layer turned by 90 degrees (a limit of the cache
+# geometry that is reported), a CTRL write cut by a core reset, and a ring
+# reset in the first copy after a core reset. Coverage and mutants run them
+# and need them to pass; the bench and gate-level checks do not.
 [[extra_bench]]
 top = "ldc_tb"
 files = ["tb/ldc_tb.sv"]
-plusargs = ["+test=rotated"]
+plusargs = ["+test=rotated", "+test=reset_ctrl", "+test=reset_copy"]
 
 # Power from the sustained workload, over its active video
 [power]
