@@ -147,12 +147,12 @@ Output FIFO
 
 With layer 0 alone a pixel costs the lanes one cycle, against two at the
 display, so the FIFO fills between the quads. Where the three quads
-overlap layer 0, a pixel costs two cycles, exactly the display's rate, and
-every fill write of layer 0 that meets a busy bank costs a lane cycle on top.
-Over the 160 pixels of an overlap layer 0 needs 20 tiles, or 80 subblock
-writes, so in the worst case the lanes fall 80 cycles, 40 pixels, behind the
-display. The FIFO holds 64 pixels, which covers that with the pipeline's
-own variation. The workload run measures it.
+overlap layer 0, a pixel costs two cycles, exactly the display's rate. Fill
+writes wait in the lane's fill slots for bank cycles that the passes leave
+free, so they cost the lanes no cycle unless a decoder has been stalled for
+63 cycles. Misses remain: a lane that needs a tile not yet written waits for
+it, and the FIFO's 64 pixels cover those waits with the pipeline's own
+variation. The workload run measures it.
 
 Sample file
 ~~~~~~~~~~~
@@ -174,17 +174,31 @@ handles two layers and a pixel takes two cycles: one pixel per two cycles on
 cache hits, the display's rate. Pixels with fewer layers go up to one pixel
 per cycle.
 
+Two things could take lane cycles on hits, and both are designed out. A
+subblock waits for its bank in a fill slot of its own column, one per column
+in each lane, and each of its two 4 by 2 blocks is written in a cycle that
+leaves that bank free. Each lane interpolator of the mesh keeps two cells
+ready behind the one it steps, so the first cell of the next line is ready
+when a line ends in a cell of a few pixels. The hits run measures the worst
+1,000-pixel window over seven frames of four layers at 1.25 texels per pixel
+with tile rows moving and widths of 150 to 200 pixels, among them last cells
+of one to four pixels: 2,000 cycles (commit 7775735). Lines of one to four
+pixels are the exception: the mesh reads a line's columns again for every
+line, and a line then takes up to nine cycles.
+
 Size by unit
 ~~~~~~~~~~~~
 
-The block synthesizes to 116,781 standard cells and the ten macros
-(``make synth`` at commit 7285c3b, the same netlist byte for byte as that of
-the routed build of a46aef3), so its planned size is about 117,000 cells.
+The block synthesizes to 119,703 standard cells and the ten macros
+(``make synth`` of commit 7775735, ``doc/unit_cells.txt``), so its planned
+size is about 120,000 cells. Before the fill slots of the lanes and the
+second cell entry of the lane interpolators it was 116,781 (commit
+7285c3b).
 The first estimate, made from the unit list before the RTL was written, was
 about 48,000 cells, and its unit figures add up to 53,000. The difference is
 storage and wide datapaths that the function needs, so the design is neither
-padded nor cut to either figure. Flip-flops are 34,439 of the cells (29%) and
-10,043 um2 of the 18,795 um2 of Liberty cell area (53%), because every buffer
+padded nor cut to either figure. Flip-flops are 35,873 of the cells (30%),
+and most of the 19,321 um2 of Liberty cell area, because every buffer
 outside the tile cache and the mesh rows is built from them.
 
 .. list-table::
@@ -198,26 +212,27 @@ outside the tile cache and the mesh rows is built from them.
      - main cause of the difference
    * - ``ldc_axi_master``
      - 2,500
-     - 3,017
+     - 3,010
      - 1,133
      - close to the estimate
    * - ``ldc_mesh``
      - 3,500
-     - 12,038
-     - 3,093
+     - 12,752
+     - 3,437
      - Three interpolators step 16 coordinates (eight for the walker's
        four layers, four for each lane), each with a 26-bit position,
        21-bit start, step and column value, and a prefix adder of its own.
+       The lane interpolators hold a second cell's start and step.
        The column values come from carry-save products.
    * - ``ldc_walker``
      - 3,000
-     - 5,925
+     - 5,906
      - 1,500
      - Request queues and prefetch state of four layers (624 flip-flops),
        and the footprint and tile address pipeline (876).
    * - ``ldc_tile_tags``
      - 5,000
-     - 23,420
+     - 23,364
      - 10,664
      - The slot table is 256 slots of 37 bits in flip-flops (12-bit tag,
        23-bit last-use pixel, pending, valid), 9,472 in all. Each layer
@@ -225,60 +240,61 @@ outside the tile cache and the mesh rows is built from them.
        516 of the block's 804 clock gates.
    * - ``ldc_decoder`` (two)
      - 8,000
-     - 13,662
+     - 13,702
      - 5,962
      - Each decoder holds a whole 320-byte tile, 2,480 flip-flops once the
        unused bits are removed, so that a tile can follow ten cycles after
        the last. One of its 16 records is selected each cycle.
    * - ``ldc_fill``
      - 2,000
-     - 5,291
-     - 1,838
+     - 5,390
+     - 1,868
      - Each decoder has its own subblock buffer: three held channel records
        (384 bits) and the assembled pair of blocks (512 bits).
    * - ``ldc_lane`` (two)
      - 16,000
-     - 33,908
-     - 4,413
+     - 36,024
+     - 5,471
      - Most of the cells are logic: texel selection from four 256-bit bank
        words, and the carry-save bilinear arithmetic of four channels. Each
-       lane also holds two 256-bit fill words for the bank writes.
+       lane also holds a fill slot of two 256-bit words for each bank
+       column.
    * - ``ldc_sample_file``
      - 3,500
-     - 2,187
+     - 2,192
      - 1,099
      - below the estimate, at 28 entries
    * - ``ldc_blender``
      - 4,000
-     - 6,609
+     - 6,608
      - 843
      - Nine attenuations (three layers by three channels), each thirteen
        rows reduced in carry-save form and a 21-bit prefix adder.
    * - ``ldc_pixel_out``
      - 2,500
-     - 4,804
+     - 4,812
      - 2,101
      - The 64-pixel FIFO is 2,048 flip-flops with a 64-way read select.
    * - ``ldc_ring``, ``ldc_config``
      - 2,500
-     - 5,677
+     - 5,689
      - 1,760
      - Four copies of the 388-bit descriptor set (pending, committed and
        transfer on ``ring_clk``, active on ``core_clk``), 1,552 flip-flops.
    * - ``ldc_frame_ctrl``
      - 500
-     - 168
+     - 176
      - 28
      - below the estimate
    * - top level
      -
-     - 75
-     - 5
+     - 78
+     - 7
      - reset synchronizers, root gate, port gating
    * - total
      - 48,000 (units 53,000)
-     - 116,781
-     - 34,439
+     - 119,703
+     - 35,873
      -
 
 Most of the flip-flops sit in a few groups, named here by the register that
@@ -299,7 +315,7 @@ each flip-flop implements:
      - 4,960
    * - mesh interpolators
      - ``ldc_mesh``
-     - 2,828
+     - 3,172
    * - pixel FIFO entries, 64 by 32 bits
      - ``ldc_pixel_out``
      - 2,048
@@ -318,15 +334,15 @@ each flip-flop implements:
    * - sample file, 28 entries of 40 bits less the back layer's alpha
      - ``ldc_sample_file``
      - 1,050
-   * - fill words held for bank writes
+   * - fill slots held for bank writes
      - ``ldc_lane``
-     - 1,044
+     - 2,096
    * - decoder subblock pipelines and tile state
      - ``ldc_decoder``
      - 1,002
    * - coordinate, footprint and bank pipeline
      - ``ldc_lane``
-     - 960
+     - 964
    * - footprint and tile address pipeline
      - ``ldc_walker``
      - 876
@@ -344,7 +360,7 @@ each flip-flop implements:
      - 458
    * - control, counters and synchronizers of all units
      -
-     - 1,292
+     - 1,326
 
 The figures come from ``flow/unit_stat.py``, which reads the flow's flat
 netlist and writes ``doc/unit_cells.txt`` with the area of each unit and
