@@ -34,6 +34,9 @@ module ldc_tb;
   localparam int HIT_LIMIT = 2000;
   localparam int HIT_SETTLE_CYCLES = 64;
 
+  // Fast frame of stalls, from its CTRL write to its last pixel
+  localparam int FAST_FRAME_LIMIT = 30000;
+
   localparam int DISPLAY_ALWAYS = 0;
   localparam int DISPLAY_RASTER = 1;
   localparam int DISPLAY_RANDOM = 2;
@@ -1749,24 +1752,46 @@ module ldc_tb;
   endtask
 
   task automatic run_stalls();
+    longint start;
+    longint fast_cycles;
+    int last_pixel;
+
     fabric_latency = 60;
     ar_stall_percent = 30;
     r_stall_percent = 30;
     display_mode = DISPLAY_RANDOM;
     display_percent = 50;
+    fast_cycles = 0;
     for (int step = 0; step < image_count; step++) begin
       apply_step(step);
       add_epoch(frame_first.size() + 1, step);
+      start = cycle;
       enable_frames(1'b1);
       wait_frames(frame_first.size() + 1);
       if (step == 0) begin
         watch_copies(150);
       end
       enable_frames(1'b0);
+
+      // Fast layers, the last frame. A slot held back past its lane's reach
+      // stops the walker for good, so the frame gets a time limit.
+      if (step == image_count - 1) begin
+        last_pixel = frame_first[frame_first.size() - 1] + image_pixels(step);
+        while (pixel_log.size() < last_pixel) begin
+          @(posedge core_clk);
+          if (cycle - start > FAST_FRAME_LIMIT) begin
+            fail($sformatf("fast frame not delivered within %0d cycles, %0d of %0d pixels",
+                           FAST_FRAME_LIMIT, pixel_log.size() - frame_first[frame_first.size() - 1],
+                           image_pixels(step)));
+          end
+        end
+        fast_cycles = pixel_time[last_pixel - 1] - start;
+      end
       wait_idle();
     end
     check_frames(-1);
     figure("frames", frame_first.size());
+    figure("fast_frame_cycles", fast_cycles);
     figure("copy_open_reads", copy_open_reads);
     if (copy_open_reads == 0) begin
       fail("STATUS never showed a copy open");

@@ -33,6 +33,9 @@ SHEAR = 8
 MAX_TEXTURE = 4032
 LEAD_WIDTH = 268
 LEAD_HEIGHT = 8
+FAST_WIDTH = 80
+FAST_HEIGHT = 4
+FAST_BITS = range(5, 10)
 
 SLVERR = 2
 DECERR = 3
@@ -770,6 +773,26 @@ def run_stalls():
     case.commit(0x1F)
     check_slot_reuse(layers, width, height)
     case.render()
+
+    # Fast layers: one tile column a pixel along the line and one tile row a
+    # line, on texel centres. Each slot takes a new tile 32 pixels after its
+    # last use, so the walker waits for the lane at every pixel.
+    case.next_step()
+    width, height = FAST_WIDTH, FAST_HEIGHT
+    case.size(width, height)
+    layers = []
+    for layer in range(4):
+        column = 5 + 9 * layer
+        mesh_base = 0x15_0030_0000 + 0x1000 * layer
+        points = case.mesh(mesh_base, width, height, 128 * column + 8, 128 * layer + 8, 4096, 0, 0, 4096)
+        layer_set = model.LayerSet(True, 0x16_A000_0000 + 0x100_0000 * layer, 8 * (column + width),
+                                   8 * (layer + height), mesh_base)
+        case.layer(layer, True, layer_set.tex_base, layer_set.tex_width, layer_set.tex_height,
+                   mesh_base)
+        layers.append((points, layer_set))
+    case.commit(0x1F)
+    check_last_use(layers, width, height)
+    case.render()
     return case
 
 
@@ -813,6 +836,34 @@ def check_slot_reuse(layers, width, height):
         if returns < height:
             raise SystemExit("stalls: %d lookups return to a tile evicted %d ops ahead" % (
                 returns, distance))
+
+
+def check_last_use(layers, width, height):
+    # A last use read with bit k set where it is clear ends beyond the pixel
+    # that asks for the slot when the slot comes back within 2^k pixels. The
+    # lane never gets there, so the walker hangs. Every slot of every layer
+    # must meet this for bits 5 to 9. Bits above 9 are clear in every pixel
+    # number of the frame.
+    for layer, (points, layer_set) in enumerate(layers):
+        seen = set()
+        slots = {}
+        for y in range(height):
+            for x in range(width):
+                u = interpolate(points, x, y, 0)
+                v = interpolate(points, x, y, 1)
+                pixel = y * width + x
+                for tx in tap_range(u, layer_set.tex_width):
+                    for ty in tap_range(v, layer_set.tex_height):
+                        tile = (tx // 8, ty // 8)
+                        slot = (tile[1] % 2, tile[0] % 32)
+                        old_tile, last = slots.get(slot, (tile, pixel))
+                        if old_tile != tile:
+                            seen.update((slot, bit) for bit in FAST_BITS
+                                        if not (last + 1) >> bit & 1 and last + 1 + (1 << bit) > pixel)
+                        slots[slot] = (tile, pixel)
+        if len(seen) != 64 * len(FAST_BITS):
+            raise SystemExit("stalls: layer %d meets %d of %d slot and bit pairs" % (
+                layer, len(seen), 64 * len(FAST_BITS)))
 
 
 RUNS = {
