@@ -322,11 +322,13 @@ Runs
        fabric latency 60. Frames of 1 by 1, 33 by 3 (layer 1 off), 100 by 20
        and 40 by 4 (no layer, all black) pixels, then two quads turned by 45
        degrees either way over 48 by 48 textures, then 96 by 8 pixels of four
-       steep layers that turn back (see below). While the one-pixel frames
-       run, STATUS is read 150 times. Its frame number must never go back,
-       and at least one read must show a copy open (bit 17).
+       steep layers that turn back, and last 80 by 4 pixels of four fast
+       layers that must arrive within 30,000 cycles of their CTRL write (see
+       below). While the one-pixel frames run, STATUS is read 150 times. Its
+       frame number must never go back, and at least one read must show a
+       copy open (bit 17).
      -
-     - ``frames``, ``copy_open_reads``
+     - ``frames``, ``copy_open_reads``, ``fast_frame_cycles``
 
 Every run also prints ``cycles``, ``bursts``, ``beats`` and
 ``outstanding_peak``.
@@ -417,7 +419,7 @@ state, not the old entry. Ordinary layers
 seldom get there, because consecutive lookups of one layer lie in
 neighbouring tiles and so in different slots.
 
-The last frame of ``stalls`` makes this happen on every line. Its four
+The steep frame of ``stalls`` makes this happen on every line. Its four
 layers are one tile column wide within textures of 320 by 64 texels, with
 every sample on a texel centre. Along each line v climbs 16 texels a pixel
 (layers 0 and 2) or 8 texels a pixel (layers 1 and 3) up to a mesh column,
@@ -428,6 +430,32 @@ stale tag would give a false hit and wrong pixels. The turns lie on mesh
 columns, where the mesh unit streams on without a gap. The generator
 checks that lookups ask for a tile evicted one op ahead of them, and for
 one evicted two ops ahead, each at least as often as the frame has lines.
+
+Last use of every slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The walker takes a slot for a new tile only once the lane has passed the
+last use of the old one. When the last use reads too high, the walker waits
+for a pixel that the lane cannot reach before the walker itself moves on,
+so the frame stops for good. That only happens when the slot comes back
+soon after its last use. A last use read with bit k set where it is clear
+hangs the walker when the slot is taken again within 2^k pixels.
+
+The last frame of ``stalls`` has four fast layers, each moving one tile
+column a pixel along the line and one tile row a line, with every sample on
+a texel centre. Each pixel needs a new tile, and each slot takes a new tile
+32 pixels after its last use, so the walker waits for the lane at every
+pixel. Over 80 by 4 pixels every one of the 64 slots of every layer comes
+back this way. The generator checks that for bits 5 to 9 of the last use
+each slot of each layer comes back at least once with that bit clear and
+within 2^k pixels. Bits above 9 are clear in every pixel number of the
+frame.
+
+The frame needs 1,280 tiles, 12,800 beats, and with ``m_axi_rvalid`` high
+in 70% of cycles the beats alone take about 18,300 cycles. The frame must
+deliver its last pixel within 30,000 cycles of the CTRL write that starts
+it. The RTL takes 18,680, so the limit leaves 60% for changes in the
+fabric's pattern, while a stopped walker fails it.
 
 Walker at the edge of its lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,16 +625,20 @@ The table gives the runs of the RTL as it stood when this page was written
      - four frames, 82 us simulated
    * - ``stalls``
      - pass
-     - 0.6
-     - 55 frames, copy_open_reads 23
+     - 0.5
+     - 56 frames, copy_open_reads 23, fast_frame_cycles 18,680 (limit
+       30,000); run of commit 86e67cc, 77 us simulated
    * - the twelve of ``design.json``
      -
      - 8.6
      -
 
-The sign-off's mutant check (``--only mutants``) passed on this bench with
-no survivor: 30 of 30 caught in the draw over all modules and 20 of 20 in
-control logic, with one more mutant proved equivalent. ``skew`` catches
+The sign-off's mutant check (``--only mutants``, run of commit 86e67cc)
+passes on this bench with no survivor: 30 of 30 caught in the draw over all
+modules and 20 of 20 in control logic, with one more mutant proved
+equivalent. Before the fast frame of ``stalls`` a last use read of layer 1
+slot 10 with bit 6 stuck at one survived. The fast frame now stops there
+and misses its limit (300 of 320 pixels after 30,000 cycles). ``skew`` catches
 a stuck bit of tile y in the tile requests of layer 3, a wrong last-use
 read in layer 2 and a wrong last-use write in layer 0, all in its last two
 frames, and ``reset_ring`` catches a ring reset synchronizer that releases
@@ -639,7 +671,7 @@ reached from the ports:
        pending, so fills never outnumber the count and the allocation.
 
 The test-mode part of ``reset_core`` reaches the bypass of the reset
-synchronizers, and the last frame of ``stalls`` the two tag bypasses of the
+synchronizers, and the steep frame of ``stalls`` the two tag bypasses of the
 slot tags. The sign-off's gate-level runs (``gatesim``) ran in the whole sign-off
 run on the routed block (run of commit dc22944 on the build of a46aef3,
 ``runs/signoff_dc22944.txt``): every run of the bench passed on the
@@ -663,8 +695,9 @@ Limits of the bench
   clock edge. A release within the synchronizer's setup and hold window may
   move the first edge that counts by one, and is not simulated.
 * The edge-of-lead frames test a slot's last use only in the few slots
-  where the lines start. Other slots are reused along the lines too, but by
-  then the lane is well past the old tile.
+  where the lines start. The fast frame of ``stalls`` reaches every slot,
+  but its slots come back 32 pixels after their last use, so a last use
+  read one to 16 too high only delays the walker and is not seen.
 * The hit rate counts a frame only from 64 cycles after the last beat of
   its tile rows 0 and 1. A frame with fewer than 1,000 pixels after that
   point fails the run. The bench cannot see whether a later tap hit or
