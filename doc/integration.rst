@@ -258,9 +258,11 @@ asynchronously and released through a two-stage synchronizer in its own
 domain. The chip may therefore release them without regard to the clock.
 Because registers reset synchronously, each clock must run while its reset
 is asserted.
-The records give no minimum length. The testbench holds ``core_rst_n`` for
-about 280 core cycles at start-up and at least 600 in mid-traffic, and
-``ring_rst_n`` for 20 ring cycles at start-up and 3 in its short pulses.
+Each reset must span at least one rising edge of its domain's clock
+(interface specification, Resets). The testbench holds ``core_rst_n`` for
+about 280 core cycles at start-up and for 10 to 100 in its shortest pulses,
+and ``ring_rst_n`` for 20 ring cycles at start-up and for 1 to 5 in its
+shortest pulses.
 
 .. list-table::
    :header-rows: 1
