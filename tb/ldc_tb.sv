@@ -34,6 +34,10 @@ module ldc_tb;
   localparam int HIT_LIMIT = 2000;
   localparam int HIT_SETTLE_CYCLES = 64;
 
+  // Frames this narrow have their line rate reported instead of windows
+  localparam int NARROW_WIDTH = 4;
+  localparam int NARROW_LINES = 16;
+
   // Fast frame of stalls, from its CTRL write to its last pixel
   localparam int FAST_FRAME_LIMIT = 30000;
 
@@ -365,6 +369,7 @@ module ldc_tb;
   int burst_row [$];
   longint burst_due [$];
   longint top_rows_done [$];
+  longint reads_done [$];
   int beat_count = 0;
   int outstanding_peak = 0;
   longint bursts_total = 0;
@@ -448,6 +453,7 @@ module ldc_tb;
           if (burst_row[0] == 0 || burst_row[0] == 1) begin
             top_rows_done.push_back(cycle);
           end
+          reads_done.push_back(cycle);
           burst_addr.pop_front();
           burst_beats.pop_front();
           burst_row.pop_front();
@@ -1040,9 +1046,64 @@ module ldc_tb;
 
   // Runs
 
+  // Line rate of a narrow frame in cycles per 100 lines. Each line is timed
+  // from the last pixel of the line before it, and timing starts with the
+  // first such pixel that leaves HIT_SETTLE_CYCLES after the last beat of the
+  // frame's reads, tiles and mesh rows alike.
+  task automatic narrow_rate(input int frame, output longint rate, output int from_line,
+                             output longint longest, output longint frame_longest);
+    int first;
+    int last;
+    int width;
+    int start;
+    int lines;
+    longint previous_end;
+    longint settle;
+    longint span;
+
+    first = frame_first[frame];
+    last = frame_end(frame) - 1;
+    width = image_width(image_of(frame + 1));
+    previous_end = frame > 0 ? pixel_time[first - 1] : 0;
+    settle = -1;
+    foreach (reads_done[k]) begin
+      if (reads_done[k] > previous_end && reads_done[k] <= pixel_time[last]
+          && reads_done[k] > settle) begin
+        settle = reads_done[k];
+      end
+    end
+    start = first + width;
+    while (start <= last && pixel_time[start - 1] <= settle + longint'(HIT_SETTLE_CYCLES)) begin
+      start += width;
+    end
+    lines = (last + 1 - start) / width;
+    from_line = (start - first) / width;
+    rate = 0;
+    longest = 0;
+    frame_longest = 0;
+    if (lines < NARROW_LINES) begin
+      fail($sformatf("frame %0d has %0d lines after its last read, too few to measure", frame + 1,
+                     lines));
+      return;
+    end
+
+    for (int k = first + 2 * width - 1; k <= last; k += width) begin
+      span = pixel_time[k] - pixel_time[k - width];
+      if (span > frame_longest) begin
+        frame_longest = span;
+      end
+      if (k >= start && span > longest) begin
+        longest = span;
+      end
+    end
+    span = pixel_time[last] - pixel_time[start - 1];
+    rate = (span * 100 + longint'(lines / 2)) / longint'(lines);
+  endtask
+
   // One frame a step, each at its own fabric latency. Every 1,000-pixel
   // window within a frame is timed, from the first pixel that leaves
-  // HIT_SETTLE_CYCLES after the last beat of tile rows 0 and 1.
+  // HIT_SETTLE_CYCLES after the last beat of tile rows 0 and 1. Narrow
+  // frames get their line rate instead, which is reported and not judged.
   task automatic run_hits();
     int latency [7] = '{300, 20, 160, 300, 60, 240, 100};
     int first;
@@ -1058,6 +1119,12 @@ module ldc_tb;
     int worst_frame;
     int worst_pixel;
     int measured;
+    int width;
+    longint rate;
+    longint longest;
+    longint frame_longest;
+    longint narrow_worst;
+    int from_line;
 
     for (int step = 0; step < image_count; step++) begin
       fabric_latency = latency[step % 7];
@@ -1075,7 +1142,20 @@ module ldc_tb;
     worst_pixel = 0;
     windows = 0;
     measured = 0;
+    narrow_worst = 0;
     for (int f = 0; f < frame_first.size(); f++) begin
+      width = image_width(image_of(f + 1));
+      if (width <= NARROW_WIDTH) begin
+        narrow_rate(f, rate, from_line, longest, frame_longest);
+        $display("narrow frame %0d: width %0d, latency %0d, %s", f + 1, width, latency[f % 7],
+                 $sformatf("from line %0d, %0d cycles per 100 lines, longest line %0d, %0d in the frame",
+                           from_line, rate, longest, frame_longest));
+        figure($sformatf("narrow_cycles_per_100_lines_w%0d", width), rate);
+        if (rate > narrow_worst) begin
+          narrow_worst = rate;
+        end
+        continue;
+      end
       first = frame_first[f];
       last = frame_end(f) - 1;
       previous_end = f > 0 ? pixel_time[first - 1] : 0;
@@ -1108,7 +1188,7 @@ module ldc_tb;
       end
       measured += last - start + 1;
       $display("hit frame %0d: width %0d, latency %0d, from pixel %0d, worst %0d at pixel %0d",
-               f + 1, image_width(image_of(f + 1)), latency[f % 7], start - first, frame_worst,
+               f + 1, width, latency[f % 7], start - first, frame_worst,
                frame_worst_pixel);
       if (frame_worst > worst) begin
         worst = frame_worst;
@@ -1121,6 +1201,7 @@ module ldc_tb;
     figure("hit_worst_frame", worst_frame);
     figure("hit_worst_pixel", worst_pixel);
     figure("hit_cycles_per_kpixel", worst);
+    figure("narrow_worst_cycles_per_100_lines", narrow_worst);
     if (worst > HIT_LIMIT) begin
       fail($sformatf("%0d cycles for 1,000 pixels on hits, frame %0d from pixel %0d", worst,
                      worst_frame, worst_pixel));

@@ -201,6 +201,11 @@ def raw_tile(rng):
 HIT_FRAMES = [(200, 5, 3), (150, 13, 7), (161, 7, 5), (194, 3, 9), (163, 11, 1), (196, 1, 3),
               (177, 9, 11)]
 HIT_HEIGHT = 48
+NARROW_FRAMES = [(1, 5, 3), (2, 13, 7), (3, 7, 5), (4, 3, 9)]
+NARROW_HEIGHT = 128
+NARROW_TEXTURE = 0x20_0000
+NARROW_TEXTURE_WIDTH = 48
+NARROW_TEXTURE_HEIGHT = 16
 
 
 def run_hits():
@@ -219,6 +224,26 @@ def run_hits():
             case.mesh(mesh_base, width, HIT_HEIGHT, u_offset + 4 * layer, v_offset + 4 * layer, 640,
                       0, 0, 640)
             case.layer(layer, True, bases[layer], 256, 64, mesh_base)
+        case.commit(0x1F)
+        case.render()
+
+    # Narrow frames of one to four pixels a line, turned by 90 degrees: v
+    # climbs 1.25 texels a pixel, and u 1.25 texels a line on even mesh rows
+    # and falls as fast on odd ones. The frame then stays within 6 tile
+    # columns of a texture two tile rows tall, which the walker fetches whole
+    # with tile rows 0 and 1, so every later tap hits.
+    for width, u_offset, v_offset in NARROW_FRAMES:
+        case.next_step()
+        case.size(width, NARROW_HEIGHT)
+        for layer in range(4):
+            mesh_base = 0x41_0000_0000 + 0x1000 * layer + 0x10_0000 * width
+            u = 32 + u_offset + 4 * layer
+            v = 96 + v_offset + 4 * layer
+            points = [[(u + 640 * (row % 2), v + 640 * column) for column in range(2)]
+                      for row in range((NARROW_HEIGHT - 1) // 32 + 2)]
+            case.mesh_points(mesh_base, points)
+            case.layer(layer, True, bases[layer] + NARROW_TEXTURE, NARROW_TEXTURE_WIDTH,
+                       NARROW_TEXTURE_HEIGHT, mesh_base)
         case.commit(0x1F)
         case.render()
     return case
