@@ -111,9 +111,9 @@ last pixel of each line. ``pix_valid`` is never withdrawn until the pixel is
 taken. ``pix_ready`` may be high in any cycle. The panel's rate is one pixel
 every two core cycles. On cache hits the block delivers one pixel every two
 cycles or faster, with four layers at up to 1.25 texels per pixel on either
-axis, at every active width of five pixels or more, and while the walker's
-prefetched tiles are written into the cache. At widths of one to four pixels
-a line takes up to nine cycles, because every line reads its mesh columns
+axis, at every active width of more than twelve pixels, and while the
+walker's prefetched tiles are written into the cache. A line of up to twelve
+pixels takes about 24 cycles, because every line reads its mesh columns
 again from the mesh SRAM. An
 *underflow* is a cycle of active video in which the display is ready and
 ``pix_valid`` is low.

@@ -182,9 +182,10 @@ ready behind the one it steps, so the first cell of the next line is ready
 when a line ends in a cell of a few pixels. The hits run measures the worst
 1,000-pixel window over seven frames of four layers at 1.25 texels per pixel
 with tile rows moving and widths of 150 to 200 pixels, among them last cells
-of one to four pixels: 2,000 cycles (commit 7775735). Lines of one to four
-pixels are the exception: the mesh reads a line's columns again for every
-line, and a line then takes up to nine cycles.
+of one to four pixels: 2,000 cycles (commit 7775735). Narrow frames are the
+exception: the mesh reads a line's columns again for every line, and a line
+of up to twelve pixels takes about 24 cycles (``hits``, widths 1, 2, 3, 4, 8
+and 12, 2,358 to 2,466 cycles per 100 lines).
 
 Size by unit
 ~~~~~~~~~~~~

@@ -120,18 +120,6 @@ project:
      - 196, 258, 386
      - 201, 265, 393
      - 196, 258, 386
-   * - 5
-     - 10
-     - 12
-     - 10
-   * - 4
-     - 8
-     - 12
-     - 8 (2 of 12 lines 9)
-   * - 1, 2, 3
-     - 2, 4, 6
-     - 12
-     - 9
 
 The control unit bench (``tests/unit/ctrl``) gained the first two faults
 and a check that no frame starts without a size. It fails on the
@@ -142,9 +130,14 @@ line rate of paced lanes at widths 20, 33, 34, 36, 97 and 2160.
 Not met and not run
 -------------------
 
-* Lines of one to four pixels still take up to nine cycles, since the mesh
-  reads a line's columns again for every line. The ``hits`` run has no such
-  frame, so its figure does not cover them.
+* Lines of up to twelve pixels still take about 24 cycles, since the mesh
+  reads a line's columns again for every line: the narrow frames of
+  ``hits`` give 2,358 to 2,466 cycles per 100 lines at widths 1, 2, 3, 4, 8
+  and 12, against 200 to 2,400 (commit 41fbd58 and the one after it). They
+  are timed by the line and stay out of the hit figure, and the miss stands
+  in ``signoff/pending``. The same probe had shown about nine cycles a line
+  at widths 1 to 3 on frames of 28 lines, which the committed frames of 128
+  lines do not repeat; the probe's narrow figures are therefore not given.
 * ``reset_ctrl`` and ``reset_copy`` are extra benches: coverage and mutants
   run them, the bench check and the gate-level runs do not, since the bench
   check takes twelve runs.

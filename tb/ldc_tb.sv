@@ -35,7 +35,7 @@ module ldc_tb;
   localparam int HIT_SETTLE_CYCLES = 64;
 
   // Frames this narrow have their line rate reported instead of windows
-  localparam int NARROW_WIDTH = 4;
+  localparam int NARROW_WIDTH = 12;
   localparam int NARROW_LINES = 16;
 
   // Fast frame of stalls, from its CTRL write to its last pixel

@@ -201,7 +201,7 @@ def raw_tile(rng):
 HIT_FRAMES = [(200, 5, 3), (150, 13, 7), (161, 7, 5), (194, 3, 9), (163, 11, 1), (196, 1, 3),
               (177, 9, 11)]
 HIT_HEIGHT = 48
-NARROW_FRAMES = [(1, 5, 3), (2, 13, 7), (3, 7, 5), (4, 3, 9)]
+NARROW_FRAMES = [(1, 5, 3), (2, 13, 7), (3, 7, 5), (4, 3, 9), (8, 13, 7), (12, 3, 9)]
 NARROW_HEIGHT = 128
 NARROW_TEXTURE = 0x20_0000
 NARROW_TEXTURE_WIDTH = 48
