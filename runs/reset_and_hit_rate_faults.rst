@@ -133,7 +133,7 @@ Not met and not run
 * Lines of up to twelve pixels still take about 24 cycles, since the mesh
   reads a line's columns again for every line: the narrow frames of
   ``hits`` give 2,358 to 2,466 cycles per 100 lines at widths 1, 2, 3, 4, 8
-  and 12, against 200 to 2,400 (commit 41fbd58 and the one after it). They
+  and 12, against 200 to 2,400 (commits 41fbd58 and 6e460da). They
   are timed by the line and stay out of the hit figure, and the miss stands
   in ``signoff/pending``. The same probe had shown about nine cycles a line
   at widths 1 to 3 on frames of 28 lines, which the committed frames of 128
