@@ -618,8 +618,8 @@ module ldc_mesh (
 
     // Cell entries: the left column value and the step to the right one.
     // Cells fill and leave the entries in turn.
-    logic [ENTRIES-1:0][COORDS-1:0][20:0] entry_start;
-    logic [ENTRIES-1:0][COORDS-1:0][20:0] entry_step;
+    logic [COORDS-1:0][20:0] entry_start [ENTRIES];
+    logic [COORDS-1:0][20:0] entry_step [ENTRIES];
     logic [ENTRIES-1:0]                   entry_full;
     logic                                 fill_slot;
     logic                                 take_slot;

@@ -358,7 +358,7 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^ICG} $master]} {
     incr gates
     set pin SE
-  } elseif {[regexp {^DFFASR} $master] && [string match *reset_sync* [path $inst]]} {
+  } elseif {[regexp {^DFFASR} $master] && [string match *reset*sync* [path $inst]]} {
     incr other_flops
     continue
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
