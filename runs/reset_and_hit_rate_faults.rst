@@ -7,8 +7,8 @@ asked for, or hung. Two cost cycles on cache hits. The RTL was mended at
 commits 67c8986 (resets), 34230cf to 5b01485 (mesh) and f9ab2cb to b0fa586
 (fill), and the testbench gained runs that fail on 474edcd and pass on the
 mended RTL (0498fe3 and later). This record gives the cause, the mend and
-the runs of each. The layout of the mended RTL is in
-``runs/release_1.2.rst``.
+the runs of each. The layout of the mended RTL and its sign-off are in
+``runs/build_eeee31e.rst``.
 
 CTRL applied again after a core reset
 -------------------------------------
