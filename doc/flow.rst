@@ -694,7 +694,11 @@ an empty build folder, 8 threads and 14 for the routers: of commit 875428d
 commit 1870a3a (release 1.0), which routed on the stock gcells, on a host
 with a swap file (``runs/release_1.0.rst``). The ECO stage of release 1.1
 ran a third router run over the whole die for one hold buffer (16.6
-minutes for 2 nets).
+minutes for 2 nets). The layout of the mended RTL (build of eeee31e,
+``runs/build_eeee31e.rst``) took 2 h 39 min up to the layout picture: the
+clock tree 9.2 minutes, global routing 33.1, detailed routing 47.5 at 32.6
+GB (0 violations after pass 6) and the ECO stage 50.4 at 32.2 GB, with
+three router runs.
 
 .. list-table::
    :header-rows: 1

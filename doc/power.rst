@@ -182,7 +182,11 @@ at SS and at TT and fails when either is above 15%.
 These are the power report's figures on the final database of the release
 1.1 build (875428d, ``runs/power_report_875428d.txt``). At SS the ratio is
 higher, because leakage (2.90 mW) then outweighs the always-on clock (0.54
-mW), and SS is therefore the corner that decides the check.
+mW), and SS is therefore the corner that decides the check. On the layout of the
+mended RTL (build of eeee31e, ``runs/build_eeee31e.rst``) the standby
+check gave 7.70% at SS (3.638 against 47.268 mW) and 2.07% at TT (1.114
+against 53.936 mW), and its broken case, the workload taken as standby,
+failed at both corners as it must.
 
 SRAM power
 ----------

@@ -522,6 +522,16 @@ the clock tree on.
      -
      -
      -
+   * - layout of the mended RTL: ``make final views image-route`` on a clean clone from an empty build folder, then ``signoff run --record`` and the own scripts with the checkout at 8164db2 (``build_eeee31e.rst``, ``signoff_eeee31e.txt``)
+     - eeee31e
+     - SIGNOFF PASS ldc, 28 checks passed; own scripts: clock skew (84.9 ps at SS) and starting utilization (52.2%) fail, the rest pass
+     - +1.3 at SS (TT +147.1, FF +202.3), func; shift at least +4.29 ns
+     - 0
+     - +0.2 ps at FF, +17.2 at SS, +11.0 at TT, both modes; 8,006 hold cells
+     - none at global route; densest bin 80.9%
+     - router 50,310, 6,653, 5,808, 163, 4, 4, 0 in 47.5 min at 32.6 GB; ECO 50.4 min at 32.2 GB (326 endpoints under the margin, 878 Vt swaps and 154 hold cells, three router runs); layout 2 h 39 min
+     - 142,874 standard cells
+     - 25,135.9
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
@@ -702,6 +712,11 @@ databases:
      - 10
      - 49
      - 3,323
+   * - eeee31e, one site each side, lanes' fill slots
+     - 80.9%
+     - 1
+     - 10
+     - 3,020
 
 In the densest bin without padding, half the area is the walker's tag flops
 and a further fifth is clock buffers and clock gates added by the tree; hold

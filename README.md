@@ -8,21 +8,37 @@ pixel in two lanes, and blends the layers back to front into an RGB10 pixel
 stream at up to one pixel per two cycles of its 1.2 GHz clock. It is a flat
 ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 
-![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the release 1.1 build, commit 875428d, `make image-route`)](runs/ldc_route_875428d.png)
+![Layout of ldc after the ECO stage, routed with 0 router violations, with decap and filler (final database of the build of commit eeee31e, `make image-route`)](runs/ldc_route_eeee31e.png)
 
-**Release 1.1, signed off at `ldc`.** Release 1.1 is commit 0ce5704 (tag
-`v1.1`), whose flow, RTL, constraints and sign-off configuration are those
-of commit 875428d (the commits between change only `runs/` and
-`doc/flow.rst`). One `make signoff` on a clean checkout of 875428d, from an
-empty build folder, on a host with no swap at all, took 4 h 1 min and gave
-`SIGNOFF PASS ldc: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, with `signoff/pending` empty and every own
-script passing; the host's memory in use stayed at or under 33.9 GB
-(detailed routing 33.9 GB resident, the ECO stage 33.4). `signoff run
---release` on a clean checkout of 0ce5704 with that build gave
-`SIGNOFF PASS ldc: 29 passed` (the record check included) (`runs/release_1.1.rst`, `runs/signoff_875428d.txt`). The
-table below names that build's figures, which `runs/signoff.csv` holds.
-The RTL is frozen at commit 474edcd.
+**The mended RTL is laid out and passes sign-off at `ldc`, but no whole
+`make signoff` of it has run yet, so it is not released.** Commits 67c8986
+to eeee31e mend four faults of the RTL of 474edcd: a CTRL write applied a
+second time after a core reset, a frame of size zero after a skipped copy,
+fill writes that took lane cycles on hits, and short last mesh cells
+(`runs/reset_and_hit_rate_faults.rst`). `make final views image-route` on a
+clean checkout of eeee31e, from an empty build folder, built the layout in
+2 h 40 min. That checkout was then brought to commit 8164db2, whose RTL
+differs from eeee31e's only in the declaration of two mesh registers (an
+unpacked entry dimension, so that Icarus reads them), and `signoff run
+signoff/ldc.toml --record -j 14` there gave `SIGNOFF PASS ldc: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`; its
+`rtl` check proves the final netlist equal to that RTL. The project's own
+scripts then ran on the same build: the four-state check, the scan shift
+through all 40 chains, the standby ratio and the SLVT share pass, and two
+fail, the main tree's clock skew at SS (84.9 ps against the design goal
+of 83.3) and the starting utilization (52.2% against 52%)
+(`runs/build_eeee31e.rst`, `runs/signoff_eeee31e.txt`). The table below
+gives that build's figures, which `runs/signoff.csv` holds.
+`signoff/pending` lists these two and one miss of the throughput target
+(`hit_rate_narrow`, lines of up to twelve pixels). The next step is one
+`make signoff` of the present commit from an empty build folder.
+
+Release 1.1 (commit 0ce5704, tag `v1.1`, `runs/release_1.1.rst`) is the
+last release and carries the RTL of 474edcd with its four faults. One
+`make signoff` on a clean checkout of 875428d, from an empty build folder,
+gave `SIGNOFF PASS ldc: 28 passed` with every own script passing, and
+`signoff run --release` on 0ce5704 `SIGNOFF PASS ldc: 29 passed`
+(`runs/signoff_875428d.txt`, `runs/signoff_release_1.1.txt`).
 
 Release 1.0 (commit 1870a3a, tag `v1.0`, `runs/release_1.0.rst`) was
 signed off the same way but routed on the global router's gcells, which
@@ -43,27 +59,27 @@ views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 | bench `hits`, commit 474edcd; again in the sign-off of f7fd743 (`bench_hit_cycles_per_kpixel`) |
-| output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, commit 474edcd; again in the sign-off of f7fd743 |
-| misaligned layer 0 (limit of the cache geometry) | reported | 953 cycles | bench `workload_offset`, commit 474edcd; again in the sign-off of f7fd743 |
+| throughput on hits, 4 layers at 1.25 texels/pixel | at most 2000 cycles per 1000 pixels | 2000 in the worst 1,000-pixel window over seven frames with tile rows moving and widths 150 to 200, four of them with a last mesh cell of 1 to 4 pixels (31,624 windows); **missed on lines of up to twelve pixels**, about 24 cycles a line (2,358 to 2,466 cycles per 100 lines against 200 to 2,400 at widths 1, 2, 3, 4, 8 and 12; `signoff/pending`) | bench `hits`, in the sign-off of the build of eeee31e (`bench_hit_cycles_per_kpixel`, `bench_narrow_*`) |
+| output underflow, sustained workload at 250 ns latency | 0 cycles | 0 | bench `workload`, in the sign-off of the build of eeee31e |
+| misaligned layer 0 (limit of the cache geometry) | reported | 959 cycles | bench `workload_offset`, in the sign-off of the build of eeee31e |
 | layer turned by 90 degrees at 1.25 texels/pixel (limit of the cache geometry) | reported | 44.3 cycles per pixel (45,319 cycles for 1,024 pixels) | bench `rotated`, commit 26cc9bb |
-| clock | 833 ps at SS, 0.63 V, 100 C | setup +2.9 ps at SS (a decoder register to a mesh SRAM's write data), +145.6 ps at TT, +213.9 ps at FF in func; shift mode at least +4.29 ns | `make signoff`, release 1.1 build (875428d), `signoff` slack (`runs/signoff_875428d.txt`, `runs/worst_paths_875428d.txt`) |
-| hold | met at every corner | +4.6 ps at FF (a configuration register to its scan neighbour, the one endpoint under the flow's 5 ps margin), +12.3 ps at SS, +9.0 ps at TT; both modes | `make signoff`, release 1.1 build (875428d), `signoff` slack |
-| data slew and capacitance (sign-off's electrical check) | at most 320 ps and the Liberty limits | 0 pins over at every corner and mode; worst slew 309.9 ps at FF, worst load 16.8 of 23.0 fF | `make signoff`, release 1.1 build (875428d), `signoff` electrical |
+| clock | 833 ps at SS, 0.63 V, 100 C | setup +1.3 ps at SS (a mesh register to the enable of a leaf clock gate), +147.1 ps at TT, +202.3 ps at FF in func; shift mode at least +4.29 ns | `signoff` slack on the build of eeee31e (`runs/signoff_eeee31e.txt`, `runs/worst_paths_eeee31e.txt`) |
+| hold | met at every corner | +0.2 ps at FF (the AXI read-data input `m_axi_rdata[233]` to its beat register, under the flow's 5 ps margin), +17.2 ps at SS, +11.0 ps at TT; both modes | `signoff` slack on the build of eeee31e |
+| data slew and capacitance (sign-off's electrical check) | at most 320 ps and the Liberty limits | 0 pins over at every corner and mode; worst slew 296.8 ps at SS, worst load 19.9 of 23.0 fF | `signoff` electrical on the build of eeee31e |
 | setup uncertainty core / ring, hold | 25 / 250 ps, 8 ps | in the constraints | `flow/ldc_func.sdc` |
-| outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.6 um2); starting utilization 51.5% | `make utilization`, release 1.1 build (875428d) (`runs/signoff_875428d.txt`) |
-| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7, power on M8 and M9; the router converged by itself to 0 violations after pass 5 in 56.0 minutes on 14 threads, at 33.9 GB; 1,325,970 um of wire (sign-off's figure) | `make route`, release 1.1 build (875428d) (`runs/release_1.1.rst`); `signoff` routing |
-| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 870 or 871 on core_clk, 38 and 39 of 669 each on ring_clk; shift simulation passes through every chain on the final netlist | `make scan-shift-final`, release 1.1 build (875428d) |
-| SLVT share | at most 32% | 1.6% of the cells | `make vt-mix`, release 1.1 build (875428d) |
-| static IR drop | at most 3% per rail | 0.90% on VDD (6.33 mV), 0.88% on VSS, static, with ideal supplies on the 14 M9 pin shapes of each rail | `make signoff`, release 1.1 build (875428d), `signoff` ir |
-| standby power over four-layer power | at most 15% | 2.11% at TT (standard cells 1.115 mW in standby against 52.890 mW on the workload), 7.74% at SS | `make standby-power` and `make power-report`, release 1.1 build (875428d) (`runs/power_report_875428d.txt`) |
-| cells | about 117,000 in the plan after trial synthesis (first estimate 48,000); the sign-off's ceiling is 1.5 x 96,000 | 116,781 at synthesis; 136,092 standard cells on the final block (decap, filler and taps aside) | `make signoff` and `make power-report`, release 1.1 build (875428d) |
-| clock skew at the registers (design goal) | 83.3 ps (10% of the period) | main tree 69.4 ps at SS and 49.5 ps at FF, routed and extracted; mean insertion 465.2 ps at SS | `make clock-tree`, release 1.1 build (875428d) (`runs/release_1.1.rst`) |
-| hold cells (design goal) | at most 5,000 from the clock tree on | 3,236 (2,498 at the tree stage, 734 after global routing, 4 in the ECO stage, which also made 211 Vt swaps for hold) | release 1.1 build (875428d) (`runs/release_1.1.rst`) |
-| densest 10 um bin at global route (design goal) | at most 75% standard-cell area | 73.3% (4 bins above 70%) | `make density` on the global route of 190d79c, whose stage inputs are the same (`runs/density_grt_190d79c.txt`) |
-| port registers' clock spread | 41.65 ps (5% of the period) | 26.6 ps at SS, 19.1 at TT, 16.7 at FF; clock-pin slew at most 50.0 ps at TT (limit 60) | `make signoff`, release 1.1 build (875428d), `signoff` clocks |
-| DRC and LVS | no class of error beyond a stock block's | routing check, deck and LVS pass | `make signoff`, release 1.1 build (875428d), `signoff` routing, drc, lvs |
-| power on the workload | reported | 108.9 mW in sign-off's power check at TT; 108.1 mW by group in the power report (SRAM figures are estimates from typical-only views) | `make signoff` and `make power-report`, release 1.1 build (875428d) (`runs/power_report_875428d.txt`, `doc/power.rst`) |
+| outline | square, 52% starting utilization, fixed at RTL freeze | core 287.28 um square, die 291.6 um square (85,030.6 um2); **starting utilization 52.2%, over 52%**, since the outline stayed as fixed at the first RTL freeze and the mended RTL added 2,922 cells (`signoff/pending`) | `make utilization`, build of eeee31e |
+| routing layers | signals to M7, M8 and M9 power | signals on M2 to M7, power on M8 and M9; the router converged by itself to 0 violations after pass 6 in 47.5 minutes on 14 threads, at 32.6 GB; 1,365,150 um of wire (sign-off's figure) | `make route`, build of eeee31e (`runs/build_eeee31e.rst`); `signoff` routing |
+| scan | chains of at most 1,000, one domain each | 40 chains: 0 to 37 of 908 or 909 on core_clk, 38 and 39 of 669 each on ring_clk; shift simulation passes through every chain on the final netlist | `make scan-shift-final`, build of eeee31e |
+| SLVT share | at most 32% | 1.6% of the cells | `make vt-mix`, build of eeee31e |
+| static IR drop | at most 3% per rail | 1.04% on VDD (7.25 mV), 0.89% on VSS, static, with ideal supplies on the 14 M9 pin shapes of each rail | `signoff` ir on the build of eeee31e |
+| standby power over four-layer power | at most 15% | 7.70% at SS (standard cells 3.638 mW in standby against 47.268 mW on the workload), 2.07% at TT; the check judges both corners | `make standby-power`, build of eeee31e |
+| cells | about 120,000 in the plan after synthesis of the mended RTL (first estimate 48,000); the sign-off's ceiling is 1.5 x 96,000 | 119,703 at synthesis; 142,874 standard cells on the final block (decap, filler and taps aside) | `signoff` size and `make vt-mix`, build of eeee31e |
+| clock skew at the registers (design goal) | 83.3 ps (10% of the period) | **main tree 84.9 ps at SS, over the goal** (latest a fill slot register of lane 1), 65.7 ps at FF, routed and extracted; mean insertion 461.2 ps at SS | `make clock-tree`, build of eeee31e (`signoff/pending`) |
+| hold cells (design goal) | at most 5,000 from the clock tree on | **8,006, missed** (6,906 at the tree stage, 946 after global routing, 154 in the ECO stage, which also made 878 Vt swaps); the lanes' fill slot registers sit next to the banks, and 1,902 bank write-data pins missed hold at the tree stage | build of eeee31e (`runs/build_eeee31e.rst`) |
+| densest 10 um bin at global route (design goal) | at most 75% standard-cell area | **80.9%, missed** (5 bins above 75%, beside the banks of each lane) | `make density` on the global route of the build of eeee31e (`runs/density_grt_eeee31e.txt`) |
+| port registers' clock spread | 41.65 ps (5% of the period) | 29.2 ps at SS, 21.7 at TT, 18.5 at FF; clock-pin slew at most 49.6 ps at TT (limit 60) | `signoff` clocks on the build of eeee31e |
+| DRC and LVS | no class of error beyond a stock block's | routing check, deck and LVS pass | `signoff` routing, drc, lvs on the build of eeee31e |
+| power on the workload | reported | 110.1 mW in sign-off's power check at TT; 109.2 mW by group in the power report (SRAM figures are estimates from typical-only views) | `signoff` power and `make power-report`, build of eeee31e (`runs/power_report_eeee31e.txt`, `doc/power.rst`) |
 
 ## Using it
 
@@ -114,32 +130,44 @@ aim of 40 GB.
 
 ## Open items
 
-`signoff/pending` is empty: nothing of sign-off is open at `ldc`. Open:
+`signoff/pending` holds three misses of our own (narrow-line throughput,
+clock skew, starting utilization), and nothing of the sign-off command is
+open at `ldc`. Open:
 
-- setup margin: the worst setup slack of release 1.1 is +2.9 ps at SS (a
-  decoder register to a mesh SRAM's write data); met, thin, and moved by
-  the route, and the ECO stage holds no setup margin. A probe of the ECO
-  stage's own setup swaps with a 10 ps target on the build of 32ac3a2
-  took 2 swaps and lifted that build's worst setup slack from +2.0 to
-  +10.4 ps with hold unchanged (`runs/setup_margin_swaps.rst`); not
-  adopted, since no whole build of that change has run.
-- hold margin: one endpoint of release 1.1 meets hold by +4.6 ps at FF,
-  under the flow's margin of 5 ps (a scan shift path between neighbours
-  under the two delay chains of the always-on registers); the ECO stage
-  counts such endpoints and repairs them while rounds are left, but does
-  not fail on them.
+- whole run: no `make signoff` of the present commit has run from an
+  empty build folder. The layout is of eeee31e; the sign-off and the own
+  scripts ran at 8164db2, whose RTL the sign-off's `rtl` check proves
+  equal to that layout's netlist (`runs/build_eeee31e.rst`). The mended
+  RTL is therefore not released.
+- throughput on narrow frames (`hit_rate_narrow` in `signoff/pending`): a
+  line of up to twelve pixels takes about 24 cycles on hits, since every
+  line reads its mesh columns again from the mesh SRAM. Keeping a band's
+  column values across its lines is the mend that this needs; it is not
+  designed.
+- setup and hold margins: setup is met by +1.3 ps at SS (a mesh register
+  to a leaf clock gate's enable) and hold by +0.2 ps at FF (an AXI
+  read-data input), under the flow's hold margin of 5 ps, which the ECO
+  stage's own timing of that input did not see. The ECO stage holds no
+  setup margin; a probe of its setup swaps with a 10 ps target on the
+  build of 32ac3a2 took 2 swaps and lifted that build's worst setup slack
+  from +2.0 to +10.4 ps (`runs/setup_margin_swaps.rst`), not adopted.
+- hold cells and density: the fill slot registers of the lanes stand next
+  to the banks and feed their write data over short wires, so 1,902 bank
+  write-data pins missed hold at the tree stage; the build ends with 8,006
+  hold cells and a densest bin of 80.9% at global route, both over their
+  design goals. Clocking those registers later, or placing them away
+  from the macros, is the next step; neither has been tried.
+- clock skew and utilization (`signoff/pending`): the main tree spreads
+  84.9 ps at SS against the design goal of 83.3 ps, its latest register a
+  fill slot register beside the banks, and the starting utilization is
+  52.2% against 52%, since the outline stayed as fixed at the first RTL
+  freeze. The die area is the specification's goal and stays.
 - repeatability: the clock-tree stage is not bit-exact at its pinned 8
-  threads. Two delay buffers of the tree stood in swapped orientations
-  against the release 1.0 build, from the same inputs, so later stages
-  differ by a few violations and picoseconds (`runs/release_1.1.rst`);
-  the cause in the placer's mirroring was not traced.
+  threads (two delay buffers in swapped orientations between the release
+  1.0 and 1.1 builds, `runs/release_1.1.rst`); the cause in the placer's
+  mirroring was not traced.
 - ECO router runs: each runs the detailed router's set-up over the whole
-  die; in release 1.1 they took 14.6 and 16.6 minutes, the second for 2
-  nets, of which 1.1 minutes were routing.
-
-The first detailed routing (build of 19df3e8) ended its first pass with
-60,764 violations, mostly M2 and M3 pin access in 10 um bins of up to 96%
-cell area. With the new tree and its 3,764 hold cells the densest bin at
-global route holds 69.4%, and the first pass of attempt 1 had 21,560
-violations at 70% of the pass, against 55,499 after the whole pass on the
-old build.
+  die; the build of eeee31e made three such runs in its 50.4 minutes.
+- the control runs `reset_ctrl` and `reset_copy` are extra benches, which
+  coverage and mutants run but the bench check and the gate-level runs do
+  not, since the bench check takes twelve runs.
