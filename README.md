@@ -17,7 +17,7 @@ second time after a core reset, a frame of size zero after a skipped copy,
 fill writes that took lane cycles on hits, and short last mesh cells
 (`runs/reset_and_hit_rate_faults.rst`). `make final views image-route` on a
 clean checkout of eeee31e, from an empty build folder, built the layout in
-2 h 40 min. That checkout was then brought to commit 8164db2, whose RTL
+2 h 39 min. That checkout was then brought to commit 8164db2, whose RTL
 differs from eeee31e's only in the declaration of two mesh registers (an
 unpacked entry dimension, so that Icarus reads them), and `signoff run
 signoff/ldc.toml --record -j 14` there gave `SIGNOFF PASS ldc: 28 passed;
