@@ -29,11 +29,12 @@ ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 # this much slack of the other kind at the cell's output
 VT_SWAP_GUARD_PS = 20
 # Clock skew trim ahead of the ECO rounds (flow/skew_trim.tcl): the main
-# tree's registers brought within this spread at SS by the leaf gates'
-# flavours, 5.3 ps inside the design goal of 83.3 ps (10% of the period)
-# for what the ECO rounds' repairs and the final extraction move
+# tree's registers brought within this spread at SS by the flavours of the
+# leaf gates and of the clock buffers above them, 5.3 ps inside the design
+# goal of 83.3 ps (10% of the period) for what the ECO rounds' repairs and
+# the final extraction move. The routed build of eeee31e took six rounds.
 CLOCK_TRIM_GOAL_PS = 78
-CLOCK_TRIM_ROUNDS = 4
+CLOCK_TRIM_ROUNDS = 8
 
 # Libraries
 VT_LIST = L R SL

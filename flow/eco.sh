@@ -25,8 +25,9 @@ mkdir -p "$work"
 database=$ODB_IN
 drc_report=$REPORTS/route_drc.rpt
 
-# Clock skew trim by the leaf gates' flavours (flow/skew_trim.tcl). It
-# changes no wire, so round 0 reads the extraction that it read.
+# Clock skew trim by the flavours of the leaf gates and the clock buffers
+# above them (flow/skew_trim.tcl). It changes no wire, so round 0 reads the
+# extraction that it read.
 echo "Clock skew trim: extraction of $database"
 openroad_run extract.tcl "$LOGS/5_3_eco_extract_0.log" ODB_IN="$database" SPEF="$work/0.spef"
 openroad_run skew_trim.tcl "$LOGS/5_3_eco_skew_trim.log" ODB_IN="$database" SPEF="$work/0.spef" \

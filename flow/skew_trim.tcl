@@ -1,5 +1,6 @@
 # Clock skew trim on the routed database, ahead of the ECO rounds: the
-# leaf clock gates' flavours are moved until the main tree's registers
+# flavours of the leaf clock gates, and of the clock buffers above gates
+# that have none left, are moved until the main tree's registers
 # spread at most CLOCK_TRIM_GOAL_PS at SS against the extracted parasitics
 # (flow/vt_swap.tcl). No wire changes, so the extraction that it read stays
 # valid for the database that it writes.
@@ -18,7 +19,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set swaps [vt_trim_clock_skew u_root_gate.u_cell $::env(CLOCK_TRIM_GOAL_PS) $::env(CLOCK_TRIM_ROUNDS)]
-utl::report "Clock skew trim: $swaps leaf gates swapped"
+utl::report "Clock skew trim: $swaps leaf gates and clock buffers swapped"
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(ODB)

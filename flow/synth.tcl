@@ -20,8 +20,16 @@ read_slang --top $top {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis with fast adders and Booth multipliers
-synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+# Generic synthesis with Sklansky adders and Booth multipliers. Sklansky's
+# prefix tree has Kogge-Stone's depth with fewer cells. With the mapping
+# below, the RTL of 9f9f452 took 19,134 um2 of cells (LEF area, as the
+# utilization check counts it) against 19,257 with Kogge-Stone adders and
+# 19,140 with Brent-Kung's deeper tree, where 52% starting utilization in
+# the fixed outline allows 19,167. Placement's repair took the worst slack
+# of either to within 4 ps of zero, from -199 ps with Sklansky adders and
+# this mapping and -47 ps with Kogge-Stone and ABC's own script, both on
+# 40-bit address sums.
+synth -top $top -flatten -noabc -booth -extra-map +/choices/sklansky.v
 opt_clean -purge
 
 # Clock gates on register enables. A register whose synchronous reset has
@@ -47,8 +55,20 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
 opt
 
-# Mapping to LVT, RVT and SLVT cells for delay
-abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty {*}$dont_use
+# Mapping to LVT, RVT and SLVT cells for delay. The script is ABC's own
+# for a delay target, less its register retiming (there are no registers in
+# what ABC sees), with the full choice computation (&dch without -f) and
+# eight area-flow rounds in the mapper (&nf -F 8, against four): on the RTL
+# of 9f9f452 with Sklansky adders, 19,134 um2 of cells against 19,188 with
+# ABC's own script, at the same delay target.
+set abc_script [file rootname $::env(NETLIST)].abc
+set script [open $abc_script w]
+puts $script [join {
+  strash {&get -n} {&fraig -x} {&put} scorr dc2 dretime strash {&get -n}
+  {&dch} {&nf -F 8 {D}} {&put}
+} \n]
+close $script
+abc -D $::env(CLOCK_PERIOD_PS) -script $abc_script {*}$liberty {*}$dont_use
 setundef -zero
 splitnets
 opt_clean -purge

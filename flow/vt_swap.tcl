@@ -162,7 +162,8 @@ proc vt_repair {kind guard_ps max_rounds {target_ps 0}} {
   return $swaps
 }
 
-# Clock skew trim by the flavour of the leaf clock gates
+# Clock skew trim by the flavour of the leaf clock gates and the clock
+# buffers above them
 #
 # On the routed and extracted tree of the build of 67e2bdc the main tree's
 # registers spread 87.4 ps at SS (424.0 to 511.4 ps) against the design
@@ -173,6 +174,13 @@ proc vt_repair {kind guard_ps max_rounds {target_ps 0}} {
 # of the registers' spread at SS, makes every gate whose registers end
 # after it one flavour faster and every gate whose registers start before
 # it one flavour slower, each gate in one direction only, and times again.
+# A gate that has no flavour left that way hands the step to the first
+# clock buffer above it that has one, if every clock pin under that buffer
+# lies on the gate's side of the middle. On the routed build of eeee31e
+# the gates alone stopped at 84.8 ps (422.5 to 507.4 ps), with the earliest
+# gates already RVT; the buffers above them took the spread to 78.0 ps in
+# six rounds (53 swaps, 9 of them buffers). The late tail's gates and
+# buffers were SLVT already.
 # Returns the number of swaps.
 
 # Leaf gates of the main tree: the clock gates that the root gate's output
@@ -246,6 +254,7 @@ proc vt_trim_clock_skew {root_gate_name goal_ps max_rounds} {
     }
     set middle [expr {($high + $low) / 2.0}]
     set picks {}
+    set picked {}
     foreach gate $gates {
       lassign $gate cell sinks
       lassign [vt_gate_arrivals $sinks arrival_max_rise] gate_low gate_high
@@ -263,9 +272,18 @@ proc vt_trim_clock_skew {root_gate_name goal_ps max_rounds} {
       set master [get_property $cell ref_name]
       set twin [vt_twin $master $step]
       if {$twin eq ""} {
+        # The gate has no flavour left that way: the first clock buffer
+        # above it whose every clock pin lies on the same side of the
+        # middle moves instead, so no pin under it leaves the window
+        set pick [vt_trim_buffer_above $cell $step $middle $moved]
+        if {[llength $pick] && [lindex $pick 1] ni $picked} {
+          lappend picks $pick
+          lappend picked [lindex $pick 1]
+        }
         continue
       }
       lappend picks [list $cell $name $master $twin $step]
+      lappend picked $name
     }
     foreach pick $picks {
       lassign $pick cell name master twin step
@@ -282,4 +300,76 @@ proc vt_trim_clock_skew {root_gate_name goal_ps max_rounds} {
     incr swaps [llength $picks]
   }
   return $swaps
+}
+
+# The clock buffer that drives a cell's clock input
+proc vt_clock_driver {cell} {
+  set inputs [get_pins -of_objects $cell -filter "direction==input"]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set inputs [get_pins [get_full_name $cell]/CLK]
+  }
+  foreach pin $inputs {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set driver_cell [get_cells -of_objects $driver]
+      if {[regexp {^(BUF|CKINV|INV)} [get_property $driver_cell ref_name]]} {
+        return $driver_cell
+      }
+    }
+  }
+  return ""
+}
+
+# Every clock pin under a buffer: through buffers, inverters and clock
+# gates down to the registers and macros, buffers without a load (the
+# tree's dummy loads) left out
+proc vt_clock_pins_under {buffer} {
+  set pins {}
+  set nets [list [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next]} {
+          lappend nets $next
+        }
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A step for the first buffer above a gate that can take it: a flavour to
+# go to, not moved the other way before, and every clock pin under it on
+# the gate's side of the middle. Returns the pick, or an empty list.
+proc vt_trim_buffer_above {gate step middle moved} {
+  set buffer [vt_clock_driver $gate]
+  while {$buffer ne ""} {
+    set name [get_full_name $buffer]
+    set master [get_property $buffer ref_name]
+    if {$name eq "" || [string match u_root_gate* $name]} {
+      return {}
+    }
+    set twin [vt_twin $master $step]
+    if {$twin ne "" && !([dict exists $moved $name] && [dict get $moved $name] != $step)} {
+      lassign [vt_gate_arrivals [vt_clock_pins_under $buffer] arrival_max_rise] under_low under_high
+      if {($step > 0 && $under_high < $middle) || ($step < 0 && $under_low > $middle)} {
+        return [list $buffer $name $master $twin $step]
+      }
+      # A buffer higher up holds more pins, so none of them qualifies
+      return {}
+    }
+    set buffer [vt_clock_driver $buffer]
+  }
+  return {}
 }

@@ -50,7 +50,8 @@ The flow runs from synthesis through scan stitching, a clock tree built by
 structure (every register one leaf clock gate below the tree; commit
 caecd00, `runs/clock_tree.rst`), global routing with repair, detailed
 routing to the router's own convergence, and an ECO stage on the routed
-database (a clock skew trim by the leaf gates' flavours, then bounded
+database (a clock skew trim by the flavours of the leaf gates and the
+clock buffers above them, then bounded
 rounds of Vt swaps, slew buffering and repair against extracted
 parasitics) to the final database, netlist, parasitics, GDS and hand-off
 views.
