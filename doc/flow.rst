@@ -95,8 +95,15 @@ Yosys reads the RTL with ``read_slang`` and maps at the slow corner (SS,
 0.63 V, 100 C) to the LVT, RVT and SLVT libraries. ABC maps for delay against
 the 833 ps period and picks the LVT cells, since they come first. SLVT cells
 come only from timing repair in OpenROAD, and the reports give their share
-against the specification's 32%. Adders use the Kogge-Stone map and multipliers Booth
-encoding.
+against the specification's 32%. Adders use the Sklansky prefix map and
+multipliers Booth encoding. ABC runs its own script for a delay target with
+the full choice computation (``&dch``) and eight area-flow rounds in the
+mapper (``&nf -F 8``); with the Sklansky map that took the cells of the
+mended RTL from 19,333 um2 (Kogge-Stone adders, ABC's own script) to 19,134
+um2, under the 19,167 that 52% starting utilization allows in the fixed
+outline (``flow/synth.tcl`` gives each step's share). Placement's repair
+closed the deeper fanout of the 40-bit address sums that Sklansky's tree
+brings (worst slack -199 ps before repair, within 4 ps of zero after).
 
 ``rtl/ldc_clock_gate.sv`` is a latch-and-AND model for simulation. Synthesis
 reads ``flow/ldc_clock_gate_cell.v`` in its place, which is one

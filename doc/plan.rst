@@ -190,16 +190,17 @@ and 12, 2,358 to 2,466 cycles per 100 lines).
 Size by unit
 ~~~~~~~~~~~~
 
-The block synthesizes to 119,703 standard cells and the ten macros
-(``make synth`` of commit 7775735, ``doc/unit_cells.txt``), so its planned
-size is about 120,000 cells. Before the fill slots of the lanes and the
-second cell entry of the lane interpolators it was 116,781 (commit
-7285c3b).
+The block synthesizes to 117,440 standard cells and the ten macros
+(``make synth`` of commit e503a22, ``doc/unit_cells.txt``), so its planned
+size is about 120,000 cells. With Kogge-Stone adders and ABC's own
+mapping script the mended RTL gave 119,703 cells (commit 7775735), and
+before the fill slots of the lanes and the second cell entry of the lane
+interpolators it was 116,781 (commit 7285c3b).
 The first estimate, made from the unit list before the RTL was written, was
 about 48,000 cells, and its unit figures add up to 53,000. The difference is
 storage and wide datapaths that the function needs, so the design is neither
 padded nor cut to either figure. Flip-flops are 35,873 of the cells (30%),
-and most of the 19,321 um2 of Liberty cell area, because every buffer
+and most of the 19,134 um2 of cell area, because every buffer
 outside the tile cache and the mesh rows is built from them.
 
 .. list-table::
@@ -213,12 +214,12 @@ outside the tile cache and the mesh rows is built from them.
      - main cause of the difference
    * - ``ldc_axi_master``
      - 2,500
-     - 3,010
+     - 3,060
      - 1,133
      - close to the estimate
    * - ``ldc_mesh``
      - 3,500
-     - 12,752
+     - 12,343
      - 3,437
      - Three interpolators step 16 coordinates (eight for the walker's
        four layers, four for each lane), each with a 26-bit position,
@@ -227,13 +228,13 @@ outside the tile cache and the mesh rows is built from them.
        The column values come from carry-save products.
    * - ``ldc_walker``
      - 3,000
-     - 5,906
+     - 5,729
      - 1,500
      - Request queues and prefetch state of four layers (624 flip-flops),
        and the footprint and tile address pipeline (876).
    * - ``ldc_tile_tags``
      - 5,000
-     - 23,364
+     - 23,306
      - 10,664
      - The slot table is 256 slots of 37 bits in flip-flops (12-bit tag,
        23-bit last-use pixel, pending, valid), 9,472 in all. Each layer
@@ -241,20 +242,20 @@ outside the tile cache and the mesh rows is built from them.
        516 of the block's 804 clock gates.
    * - ``ldc_decoder`` (two)
      - 8,000
-     - 13,702
+     - 13,678
      - 5,962
      - Each decoder holds a whole 320-byte tile, 2,480 flip-flops once the
        unused bits are removed, so that a tile can follow ten cycles after
        the last. One of its 16 records is selected each cycle.
    * - ``ldc_fill``
      - 2,000
-     - 5,390
+     - 5,386
      - 1,868
      - Each decoder has its own subblock buffer: three held channel records
        (384 bits) and the assembled pair of blocks (512 bits).
    * - ``ldc_lane`` (two)
      - 16,000
-     - 36,024
+     - 34,721
      - 5,471
      - Most of the cells are logic: texel selection from four 256-bit bank
        words, and the carry-save bilinear arithmetic of four channels. Each
@@ -262,29 +263,29 @@ outside the tile cache and the mesh rows is built from them.
        column.
    * - ``ldc_sample_file``
      - 3,500
-     - 2,192
+     - 2,191
      - 1,099
      - below the estimate, at 28 entries
    * - ``ldc_blender``
      - 4,000
-     - 6,608
+     - 6,389
      - 843
      - Nine attenuations (three layers by three channels), each thirteen
        rows reduced in carry-save form and a 21-bit prefix adder.
    * - ``ldc_pixel_out``
      - 2,500
-     - 4,812
+     - 4,712
      - 2,101
      - The 64-pixel FIFO is 2,048 flip-flops with a 64-way read select.
    * - ``ldc_ring``, ``ldc_config``
      - 2,500
-     - 5,689
+     - 5,668
      - 1,760
      - Four copies of the 388-bit descriptor set (pending, committed and
        transfer on ``ring_clk``, active on ``core_clk``), 1,552 flip-flops.
    * - ``ldc_frame_ctrl``
      - 500
-     - 176
+     - 179
      - 28
      - below the estimate
    * - top level
@@ -294,7 +295,7 @@ outside the tile cache and the mesh rows is built from them.
      - reset synchronizers, root gate, port gating
    * - total
      - 48,000 (units 53,000)
-     - 119,703
+     - 117,440
      - 35,873
      -
 
