@@ -863,21 +863,25 @@ session of its own, after one clock skew trim:
    it one flavour faster and every gate whose registers start before it one
    flavour slower, each gate in one direction only, for at most
    ``CLOCK_TRIM_ROUNDS`` (8) rounds. A gate with no flavour left that way
-   hands its step to the first clock buffer above it that has one, provided
-   every clock pin under that buffer lies on the gate's side of the middle.
-   The registers under one gate sit within 2 ps of each other, so a gate
-   moves them together, and no wire changes, so round 0 reads the same
-   extraction. On the trial final of the route of the build of 67e2bdc
-   (``runs/skew_trim_route_67e2bdc.txt``) the spread was 87.4 ps at SS,
-   made by 18 gates under a few late leaf buffers and three early gates; 6
-   gates to SLVT and 2 to RVT in one round took it to 77.0 ps at SS and
-   from 62.3 to 58.5 ps at FF, with the worst setup and hold slack
-   unchanged. On the route of the build of eeee31e the gates alone stopped
-   at 84.8 ps (422.5 to 507.4 ps), the earliest gates already RVT and the
-   latest ones SLVT, and the build's final tree read 84.9 ps; the same trim
-   with the buffers above the early gates took that route to 78.0 ps in six
-   rounds, 9 of its 53 swaps buffers
-   (``runs/skew_trim_route_eeee31e.txt``).
+   hands its step to the first clock buffer above it that can take it: the
+   buffer is swapped and timed, and kept only if every clock pin under it
+   stays inside the window; otherwise it is swapped back and the next
+   buffer up is tried. The registers under one gate sit within 2 ps of
+   each other, so a gate moves them together, and no wire changes, so round
+   0 reads the same extraction. On the trial final of the route of the
+   build of 67e2bdc (``runs/skew_trim_route_67e2bdc.txt``) the spread was
+   87.4 ps at SS, made by 18 gates under a few late leaf buffers and three
+   early gates; 6 gates to SLVT and 2 to RVT in one round took it to 77.0
+   ps at SS and from 62.3 to 58.5 ps at FF, with the worst setup and hold
+   slack unchanged. On the routes of the builds of eeee31e and e503a22 the
+   gates alone stopped at 84.8 and 90.2 ps, with the earliest gates already
+   RVT and the latest ones SLVT (the final tree of eeee31e read 84.9 ps).
+   A first form of the buffer step, which took a buffer only if all its
+   clock pins lay on the gate's side of the middle, reached 78.0 ps on the
+   route of eeee31e (``runs/skew_trim_route_eeee31e.txt``) but found no
+   buffer on that of e503a22, whose earliest gates hang from the tree's
+   last shared buffers; the step as it stands took that route to 78.0 ps in
+   six rounds (``runs/skew_trim_route_e503a22.txt``).
 1. ``flow/extract.tcl`` extracts a copy of the routed database with the
    platform's RC rules. Extraction re-encodes the wires it reads without
    keeping their geometry (OpenROAD issue 11471 shows a clean route with

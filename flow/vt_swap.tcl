@@ -175,12 +175,15 @@ proc vt_repair {kind guard_ps max_rounds {target_ps 0}} {
 # after it one flavour faster and every gate whose registers start before
 # it one flavour slower, each gate in one direction only, and times again.
 # A gate that has no flavour left that way hands the step to the first
-# clock buffer above it that has one, if every clock pin under that buffer
-# lies on the gate's side of the middle. On the routed build of eeee31e
-# the gates alone stopped at 84.8 ps (422.5 to 507.4 ps), with the earliest
-# gates already RVT; the buffers above them took the spread to 78.0 ps in
-# six rounds (53 swaps, 9 of them buffers). The late tail's gates and
-# buffers were SLVT already.
+# clock buffer above it that can take it: the buffer is swapped and timed,
+# and kept only if every clock pin under it stays inside the window. On
+# the route of the build of eeee31e the gates alone stopped at 84.8 ps
+# (422.5 to 507.4 ps), the earliest gates already RVT and the latest ones
+# SLVT. On the route of e503a22 they stopped at 90.2 ps (400.8 to 491.0
+# ps), and a first form of the buffer step, which took a buffer only when
+# all its clock pins lay on the gate's side of the middle, found none,
+# since the earliest gates hang from the tree's last shared buffers; with
+# the step tried and timed the spread fell to 78.0 ps in six rounds.
 # Returns the number of swaps.
 
 # Leaf gates of the main tree: the clock gates that the root gate's output
@@ -273,24 +276,28 @@ proc vt_trim_clock_skew {root_gate_name goal_ps max_rounds} {
       set twin [vt_twin $master $step]
       if {$twin eq ""} {
         # The gate has no flavour left that way: the first clock buffer
-        # above it whose every clock pin lies on the same side of the
-        # middle moves instead, so no pin under it leaves the window
-        set pick [vt_trim_buffer_above $cell $step $middle $moved]
-        if {[llength $pick] && [lindex $pick 1] ni $picked} {
+        # above it that can take the step without moving any clock pin
+        # under it out of the window takes it instead (tried and timed
+        # there, so it is already swapped)
+        set pick [vt_trim_buffer_above $cell $step \
+                    [expr {$middle - $goal_ps / 2.0}] [expr {$middle + $goal_ps / 2.0}] $moved $picked]
+        if {[llength $pick]} {
           lappend picks $pick
           lappend picked [lindex $pick 1]
         }
         continue
       }
+      # Swapped at once, so that the buffers tried after it are timed
+      # with it
+      if {![vt_same_shapes $master $twin]} {
+        utl::error FLW 25 "$master and $twin differ in pins or obstructions"
+      }
+      replace_cell $cell [lindex [get_lib_cells $twin] 0]
       lappend picks [list $cell $name $master $twin $step]
       lappend picked $name
     }
     foreach pick $picks {
       lassign $pick cell name master twin step
-      if {![vt_same_shapes $master $twin]} {
-        utl::error FLW 25 "$master and $twin differ in pins or obstructions"
-      }
-      replace_cell $cell [lindex [get_lib_cells $twin] 0]
       dict set moved $name $step
       utl::report "Clock skew trim: $name $master -> $twin"
     }
@@ -350,9 +357,12 @@ proc vt_clock_pins_under {buffer} {
 }
 
 # A step for the first buffer above a gate that can take it: a flavour to
-# go to, not moved the other way before, and every clock pin under it on
-# the gate's side of the middle. Returns the pick, or an empty list.
-proc vt_trim_buffer_above {gate step middle moved} {
+# go to, not moved the other way before, not picked already this round,
+# and, once swapped and timed, every clock pin under it still inside the
+# window from window_low to window_high. A buffer that fails is swapped
+# back and the one above it is tried. Returns the pick, already swapped, or
+# an empty list.
+proc vt_trim_buffer_above {gate step window_low window_high moved picked} {
   set buffer [vt_clock_driver $gate]
   while {$buffer ne ""} {
     set name [get_full_name $buffer]
@@ -361,13 +371,16 @@ proc vt_trim_buffer_above {gate step middle moved} {
       return {}
     }
     set twin [vt_twin $master $step]
-    if {$twin ne "" && !([dict exists $moved $name] && [dict get $moved $name] != $step)} {
+    if {$twin ne "" && $name ni $picked && !([dict exists $moved $name] && [dict get $moved $name] != $step)} {
+      if {![vt_same_shapes $master $twin]} {
+        utl::error FLW 26 "$master and $twin differ in pins or obstructions"
+      }
+      replace_cell $buffer [lindex [get_lib_cells $twin] 0]
       lassign [vt_gate_arrivals [vt_clock_pins_under $buffer] arrival_max_rise] under_low under_high
-      if {($step > 0 && $under_high < $middle) || ($step < 0 && $under_low > $middle)} {
+      if {($step > 0 && $under_high <= $window_high) || ($step < 0 && $under_low >= $window_low)} {
         return [list $buffer $name $master $twin $step]
       }
-      # A buffer higher up holds more pins, so none of them qualifies
-      return {}
+      replace_cell $buffer [lindex [get_lib_cells $master] 0]
     }
     set buffer [vt_clock_driver $buffer]
   }
