@@ -532,6 +532,16 @@ the clock tree on.
      - router 50,310, 6,653, 5,808, 163, 4, 4, 0 in 47.5 min at 32.6 GB; ECO 50.4 min at 32.2 GB (326 endpoints under the margin, 878 Vt swaps and 154 hold cells, three router runs); layout 2 h 39 min
      - 142,874 standard cells
      - 25,135.9
+   * - whole ``make signoff`` on a clean clone, build folder empty at e503a22; ECO stage on from 3385108 (``build_3385108.rst``, ``signoff_3385108.txt``)
+     - 3385108
+     - SIGNOFF FAIL ldc, 27 passed, clocks failed (clock-pin slew 102.6 ps at TT on 6 pins); every own script passes (skew 78.3 ps, utilization 51.96%)
+     - +1.2 at SS (TT +150.4, FF +211.7), func
+     - 0
+     - +5.0 ps at FF, +16.0 at SS, +9.5 at TT; 8,808 hold cells
+     - none at global route; densest bin 82.1%
+     - router 51,326, 6,877, 5,684, 151, 11, 0 in 51.7 min at 33.8 GB; ECO 59.6 min (five router runs in round 1, four stopped on DRT-1231)
+     - 117,440 at synthesis
+     - 25,162.3
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per

@@ -33,16 +33,16 @@ ldc,bench_split_bursts,9
 ldc,bench_standby_end_ns,14415
 ldc,bench_standby_start_ns,4419
 ldc,bench_underflow_cycles,0
-ldc,cell_area_um2,25135.9
+ldc,cell_area_um2,25162.3
 ldc,core_area_um2,82529.8
 ldc,die_area_um2,85030.6
-ldc,excepted_endpoints,7486
+ldc,excepted_endpoints,7484
 ldc,exceptions,20
-ldc,hold_slack_ns,0.000197
+ldc,hold_slack_ns,0.005006
 ldc,max_delays_ns,10.833
 ldc,period_ns,0.833
-ldc,power_mw,110.085
-ldc,setup_slack_ns,0.001266
-ldc,synth_cells,119703
-ldc,timed_endpoints,154851
-ldc,wire_length_um,1.36515e+06
+ldc,power_mw,110.377
+ldc,setup_slack_ns,0.001174
+ldc,synth_cells,117440
+ldc,timed_endpoints,155094
+ldc,wire_length_um,1.37636e+06
