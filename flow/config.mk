@@ -35,6 +35,10 @@ VT_SWAP_GUARD_PS = 20
 # the final extraction move. The routed build of eeee31e took six rounds.
 CLOCK_TRIM_GOAL_PS = 78
 CLOCK_TRIM_ROUNDS = 8
+# Slew at the register clock pins at the typical corner that the ECO stage
+# repairs down to (flow/clock_slew.tcl), 10 ps inside the specification's
+# limit of 60 ps for the later rounds' changes and the final extraction
+CLOCK_PIN_SLEW_PS = 50
 
 # Libraries
 VT_LIST = L R SL
@@ -47,6 +51,8 @@ LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
 SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),\
               $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
 FAST_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(subst _SS_,_FF_,$(LIB_GROUPS)),\
+              $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
+TYP_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(subst _SS_,_TT_,$(LIB_GROUPS)),\
               $(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(group))))
 MACRO_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

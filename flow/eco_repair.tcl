@@ -11,6 +11,7 @@ set ::flow_corners 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/hold_fix.tcl
 source [file dirname [info script]]/vt_swap.tcl
+source [file dirname [info script]]/eco_edit.tcl
 read_db $::env(ODB_IN)
 stage_setup
 set ::clock_tree_built 1
@@ -37,29 +38,6 @@ proc count_misses {} {
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators}
   set electrical [regexp -all -line {\(VIOLATED\)$} $checks]
   list $setup $hold $electrical [expr {$below - $hold}]
-}
-
-# Each signal net's pins with their cells' masters, places and orientations:
-# a net whose entry changes, or a new net, is routed again. A master is
-# named without its flavour, since flavours share their pins' shapes (see
-# flow/vt_swap.tcl)
-proc net_states {} {
-  global block
-  set states {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} footprint
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint \
-                      {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set states [$net getName] [lsort $pins]
-  }
-  return $states
 }
 
 # Pins over their slew or capacitance limit in the extracted parasitics get
@@ -199,11 +177,7 @@ if {$setup + $hold + $electrical + $thin == 0} {
   exit
 }
 
-# Cells that exist now, with their masters
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 set before [net_states]
 
 remove_fillers
@@ -223,39 +197,8 @@ if {$hold || $thin} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
 
-# Only new and resized cells move in legalization
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr moved
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# The wires of every net whose pins changed are taken out and routed again
-set after [net_states]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set moved [legalize_changed $masters]
+set changed [unroute_changed $before]
 utl::report "ECO round $::env(ROUND): $moved new or resized cells, $changed nets to route again"
 global_route -end_incremental
 report_hold_cells "ECO round $::env(ROUND)'s repair"
