@@ -495,7 +495,12 @@ gate below the tree:
   the flow forms by splitting at the median until a cluster holds at most
   16 registers (``CTS_LEAF_SIZE``) within 20 um (``CTS_LEAF_SPAN_UM``). A
   cluster of fewer than eight may span twice as far, since a gate over one
-  or two registers is faster than the rest.
+  or two registers is faster than the rest. A gate at the centroid of such
+  a cluster can sit far from one of its registers: on the build of 3385108
+  a gate at the centroid of five registers across 33 um sat 25 um from
+  one, whose clock pin read 102.6 ps at TT in sign-off against the
+  specification's limit of 60 ps. The ECO stage splits such gates on the
+  routed database (below); the clustering itself is unchanged.
 * The registers straight under the root gate get copies of the root gate,
   with its enable and test enable, so that they take the same kind and
   depth of path as the gated ones.
@@ -853,9 +858,28 @@ ECO stage
 
 ``flow/eco.sh`` runs between the route and final stages on the routed
 database, in at most ``ECO_ROUNDS`` (2) rounds, each step in an OpenROAD
-session of its own, after one clock skew trim:
+session of its own, after the split of slow leaf gates and one clock skew
+trim:
 
-0. ``flow/skew_trim.tcl`` reads the first extraction at both corners and
+0. ``flow/clock_slew.tcl`` reads an extraction of the routed database at
+   the typical corner, where the specification bounds the slew at
+   register clock pins, and lists the pins over ``CLOCK_PIN_SLEW_PS``
+   (50 ps, 10 ps inside the limit for what later wire changes move). Its
+   figures equal sign-off's: on the final database of 3385108 it read the
+   same 102.6 ps at the same pin. ``flow/clock_split.tcl`` then splits
+   each driver of such a pin: the registers on its net fall into those
+   nearer the driver and those nearer a point that starts at the slowest
+   pin and moves to its group's centroid, and the far group gets a copy
+   of the gate beside it, on the same clock, enable and test-enable nets,
+   whose drive is the gate's scaled by its share of the registers. Only
+   the new cells are legalized, the nets whose pins changed lose their
+   wires and are routed as in step 4, and the check runs again, at most
+   twice; what is left is reported, and sign-off judges it. On the route
+   of 3385108 the split found 27 pins over 50 ps under 8 gates, worst
+   106.2 ps, and 37 nets to route; the next extraction read none over
+   50 ps (worst 49.5), and sign-off read at most 46.9 ps at TT on the final
+   database (build of 7ec7c7b, ``runs/build_7ec7c7b.rst``).
+1. ``flow/skew_trim.tcl`` reads the latest extraction at both corners and
    moves leaf clock gates between flavours until the main tree's registers
    spread at most ``CLOCK_TRIM_GOAL_PS`` (78 ps, 5.3 ps inside the design
    goal of 83.3) at SS. Each round takes the window of that width around
@@ -882,13 +906,13 @@ session of its own, after one clock skew trim:
    buffer on that of e503a22, whose earliest gates hang from the tree's
    last shared buffers; the step as it stands took that route to 78.0 ps in
    six rounds (``runs/skew_trim_route_e503a22.txt``).
-1. ``flow/extract.tcl`` extracts a copy of the routed database with the
+2. ``flow/extract.tcl`` extracts a copy of the routed database with the
    platform's RC rules. Extraction re-encodes the wires it reads without
    keeping their geometry (OpenROAD issue 11471 shows a clean route with
    599 rule violations after it), so no database that is routed on or
    written again is ever extracted in the same session; the final stage
    likewise writes its database, DEF and netlist before it extracts.
-2. ``flow/eco_repair.tcl`` reads the parasitics at both corners and counts
+3. ``flow/eco_repair.tcl`` reads the parasitics at both corners and counts
    setup and hold misses (both modes, since ``scan_en`` is left free),
    slew and capacitance misses, and the endpoints that meet hold by less
    than ``HOLD_MARGIN_PS`` (5 ps). These thin endpoints are repaired like
@@ -924,13 +948,14 @@ session of its own, after one clock skew trim:
    cells, places or orientations changed (pin swaps, cloned gates and
    removed buffers change a net without a new cell on it; a change of
    flavour alone does not count), and routes those nets globally.
-3. ``flow/eco_route.tcl`` runs the detailed router on that database alone,
+4. ``flow/eco_route.tcl`` runs the detailed router on that database alone,
    so that its memory is never added to the timer's, on the router's
    gcells of the route stage (``flow/router_grid.tcl``; the round's
    incremental global route writes its own grid again), and places decap and
    filler after it as the route stage does. When the router stops on a pin
    without an access point it takes that net's wires out too and runs
-   again, up to four times a round.
+   again, up to seven times a round (four such reruns were needed in
+   ECO round 1 of the build of 3385108).
 
 The stage fails with the count of setup, hold, slew and capacitance misses
 and router violations left (the endpoints under the hold margin are

@@ -542,6 +542,16 @@ the clock tree on.
      - router 51,326, 6,877, 5,684, 151, 11, 0 in 51.7 min at 33.8 GB; ECO 59.6 min (five router runs in round 1, four stopped on DRT-1231)
      - 117,440 at synthesis
      - 25,162.3
+   * - whole ``make signoff`` on a clone of 7ec7c7b whose build folder was a copy of that of 3385108: route kept, ECO stage (with the leaf-gate split) and everything after it run anew (``build_7ec7c7b.rst``, ``signoff_7ec7c7b.txt``, ``power_report_7ec7c7b.txt``)
+     - 7ec7c7b
+     - SIGNOFF PASS ldc, 28 passed; every own script passes (skew 76.2 ps, utilization 51.96%); clock-pin slew 46.9 ps at TT
+     - +1.2 at SS (TT +150.3, FF +211.3), func
+     - 0
+     - +5.0 ps at FF, +16.0 at SS, +9.5 at TT; 8,818 hold cells
+     - the global route of 3385108; densest bin 82.1%
+     - ECO 64.8 min at 33.4 GB (8 leaf gates split, five router runs for the split, four stopped on DRT-1231; one in round 1)
+     - 117,440 at synthesis
+     - 25,164.7
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
