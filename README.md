@@ -15,7 +15,10 @@ ASAP7 block with ten SRAM macros, configured over a byte-wide ring.
 `signoff/pending` holds one miss of the throughput target
 (`hit_rate_narrow`, lines of up to twelve pixels) and a release needs
 nothing open.** Commits 67c8986 to eeee31e mend four faults of the RTL of
-474edcd (`runs/reset_and_hit_rate_faults.rst`). One `make signoff` ran on
+474edcd (`runs/reset_and_hit_rate_faults.rst`). The mends add registers
+to several units, so the layout is a new run from the changed RTL, not an
+ECO of the frozen design; the tree holds no script or patch of a
+functional ECO or metal change. One `make signoff` ran on
 a clean clone whose build folder started empty at e503a22, with the ECO
 stage and everything after it run again at 3385108
 (`runs/build_3385108.rst`); it failed on clock-pin slew at TT, six
