@@ -101,7 +101,9 @@ module ldc_config (
 
   // Core domain
   logic                  ctrl_request_core;
+  logic                  ctrl_take;
   logic                  ctrl_ack;
+  logic                  ring_saw_reset_end;
   logic                  ring_ready;
   logic                  copy_ack_core;
   logic                  copy_request;
@@ -306,13 +308,27 @@ module ldc_config (
     .q     (ctrl_request_core)
   );
 
+  // A core reset shorter than a ring cycle can end before the ring side has
+  // dropped its request, which would then reach the core as a new one. The
+  // core therefore takes a request only once the ring side's view of the core
+  // reset has ended: the ring side drops a raised request at its first edge
+  // in that view, at least one ring cycle before the view ends.
+  ldc_sync u_ring_reset_view_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_rst_ring_n),
+    .q     (ring_saw_reset_end)
+  );
+
+  assign ctrl_take = ctrl_request_core && ring_saw_reset_end;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ctrl_ack <= 1'b0;
       frame_enable <= 1'b0;
     end else begin
-      ctrl_ack <= ctrl_request_core;
-      if (ctrl_request_core && !ctrl_ack) begin
+      ctrl_ack <= ctrl_take;
+      if (ctrl_take && !ctrl_ack) begin
         frame_enable <= ctrl_transfer;
       end
     end
@@ -333,9 +349,12 @@ module ldc_config (
     .q     (copy_ack_core)
   );
 
-  // A new request waits for the previous acknowledge to fall. Just after a
-  // core reset the synchronizer reads zero for two cycles while the ring may
-  // still acknowledge; the wake-up wait in frame control covers that.
+  // A new request waits for the previous acknowledge to fall. After a core
+  // reset the first copy follows a CTRL write, which the ring side launches
+  // at least one ring cycle after the last edge at which a request from
+  // before the reset can still raise the acknowledge; the synchronizer reads
+  // zero for two cycles after the reset, which the wake-up wait in frame
+  // control covers.
   assign copy_start = copy_req && !copy_request && !copy_load && !copy_done && !copy_ack_core && ring_ready;
   assign copy_skip = copy_req && !copy_load && !copy_done && !ring_ready;
   assign copy_accept = copy_request && copy_ack_core && ring_ready;

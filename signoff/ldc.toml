@@ -70,8 +70,8 @@ reason = "every read uses ID 0, so beats return in order and the ID carries noth
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.ctrl_request", "u_config.ctrl_ack", "u_config.copy_request", "u_config.copy_ack", "axi_error",
-        "u_ring_reset_sync.second_stage"]
-reason = "the two four-phase handshakes between the ring and core domains, the sticky AXI error flag into STATUS, and the ring reset's release into the core"
+        "u_ring_reset_sync.second_stage", "u_core_reset_ring_sync.second_stage"]
+reason = "the two four-phase handshakes between the ring and core domains, the sticky AXI error flag into STATUS, the ring reset's release into the core, and the end of the core reset as the ring side of CTRL sees it, which the core waits for before it takes a CTRL request"
 
 [[crossing]]
 scheme = "qualified"

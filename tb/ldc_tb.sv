@@ -1529,6 +1529,7 @@ module ldc_tb;
     int holds [6] = '{10, 100, 37, 64, 20, 85};
     int step;
     logic [31:0] status;
+    logic [31:0] status_after;
     fabric_latency = 200;
     step = 0;
     apply_step(step);
@@ -1548,6 +1549,27 @@ module ldc_tb;
       step = 1 - step;
       restart_after_core_reset(step);
     end
+
+    // From standby, core resets of one to eight core cycles at instants swept
+    // over a ring cycle, from two ring cycles after the ring edge that takes
+    // byte 5, once the write's transfer has started. Each write is lost,
+    // whether the pulse ends before the next ring edge or after it. Late in
+    // the sweep the core has asked for the copy of frame 1 before the reset,
+    // so STATUS keeps its frame number or reads 1.
+    ring_read(REG_STATUS, status);
+    for (int delay = 25; delay <= 37; delay++) begin
+      for (int hold = 1; hold <= 8; hold++) begin
+        ctrl_with_core_reset(delay, hold);
+        silent_stretch(1500);
+        ring_read(REG_STATUS, status_after);
+        if (status_after[15:0] != status[15:0] && status_after[15:0] != 16'd1) begin
+          fail($sformatf("status after a core reset of %0d cycles %0d cycles after CTRL: %h",
+                         hold, delay, status_after));
+        end
+      end
+    end
+    step = 1 - step;
+    restart_after_core_reset(step);
 
     // With frames running, a ring reset clears the ring side and CTRL is
     // written to one again just before the core reset. Whether or not the
