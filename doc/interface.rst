@@ -277,7 +277,9 @@ and starts frame 1. A frame starts only with a non-zero active width and
 height. After a copy that leaves either at zero (the first copy after a core
 reset while the ring is in reset, or one before any global set was
 committed), the core copies again for the same frame number until a copy
-brings a size, or until the frame enable is written to zero. Frame numbers
+brings a size, or until the frame enable is written to zero. A frame whose
+copies brought no size before the enable was written to zero is not shown;
+the next frame takes the number after it. Frame numbers
 count from one after a core reset and wrap from 65535 to 0. Frames follow back to back while the enable stays one. When it is
 written to zero, the frame in progress completes and is delivered, and the
 core enters standby once the last pixel has been accepted, every read has

@@ -249,7 +249,12 @@ Runs
        happened. Every set is then committed again, alternating between two
        sets of descriptors, and CTRL written to one. The next two frames must
        show the new sets, every TAKEN register must read 1 and STATUS must
-       read 2.
+       read 2. Between the two parts, from standby, CTRL is written to one
+       104 times with ``core_rst_n`` asserted for 1 to 8 core cycles, 25 to
+       37 core cycles after byte 5 (over one ring cycle, once the transfer
+       has started); after each no read and no pixel may come for 1,500
+       cycles, and STATUS must keep its frame number or read 1, since late
+       in that window the core has asked for the copy of frame 1.
      -
      -
    * - ``reset_copy``
