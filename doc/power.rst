@@ -64,11 +64,13 @@ workload at TT, 1.115 against 1.116 mW in standby, ratio 2.11% at TT and
 7.74% at SS; ``runs/power_report_32ac3a2.txt``), and the release 1.1
 build (commit 875428d) reads 52.890 mW on the workload and 1.115 mW in
 standby at TT, the same ratios (``runs/power_report_875428d.txt``). On the
-layout of the mended RTL that ``make signoff`` signs off (build of 7ec7c7b,
-``runs/build_7ec7c7b.rst``) it reads 54.184 mW of standard cells on the
-workload and 1.114 mW in standby at TT (2.06%), 47.582 and 3.702 mW at SS
-(7.78%), and 87.8 mW in all at TT, 109.4 mW with the sign-off's macro
-addition (``runs/power_report_7ec7c7b.txt``). Standard cells
+layout of the mended RTL that ``make signoff`` signs off (build of 090c029,
+``runs/build_090c029.rst``) it reads 54.163 mW of standard cells on the
+workload and 1.119 mW in standby at TT (2.07%), 47.534 and 3.680 mW at SS
+(7.74%), and 87.8 mW in all at TT, 109.4 mW with the sign-off's macro
+addition (``runs/power_report_090c029.txt``); the build of 7ec7c7b, with
+the RTL before its last mend, read within 0.6% of each
+(``runs/power_report_7ec7c7b.txt``). Standard cells
 take each corner's Liberty (TT at 0.70 V and 25 C, SS at 0.63 V and 100 C).
 The SRAMs have a typical-only Liberty (0.70 V, 25 C), which serves at both
 corners, so every figure with an SRAM in it is an estimate.

@@ -552,6 +552,16 @@ the clock tree on.
      - ECO 64.8 min at 33.4 GB (8 leaf gates split, five router runs for the split, four stopped on DRT-1231; one in round 1)
      - 117,440 at synthesis
      - 25,164.7
+   * - whole ``make signoff`` on a clone of 090c029 (CTRL taken only once the ring side's view of a core reset has ended) from an empty build folder (``build_090c029.rst``, ``signoff_090c029.txt``, ``power_report_090c029.txt``)
+     - 090c029
+     - SIGNOFF PASS ldc, 28 passed; every own script passes (skew 71.1 ps, utilization 51.95%); clock-pin slew 41.7 ps at TT
+     - +2.6 at SS (TT +160.6, FF +231.7), func
+     - 0
+     - +3.2 ps at FF, +16.6 at SS, +9.3 at TT; 7,323 hold cells
+     - 0 at global route; densest bin 81.3%
+     - router 49,171, 6,609, 5,773, 216, 30, 4, 4, 0 in 57.8 min at 32.3 GB; ECO 37.8 min at 31.9 GB (no leaf gate split, two router runs in round 1, one stopped on DRT-1231)
+     - 117,455 at synthesis
+     - 24,938
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per
