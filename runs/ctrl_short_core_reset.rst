@@ -2,8 +2,8 @@ CTRL across a core reset shorter than a ring cycle
 ==================================================
 
 A fault of the RTL of 0c38e29, found by simulation at the ports, and its
-mend at 090c029. The layout of the mended RTL and its sign-off are in the
-build record of that RTL (``runs/README.rst`` names it).
+mend at 090c029. The layout of the mended RTL and its sign-off are in
+``runs/build_090c029.rst``.
 
 Fault
 -----
