@@ -96,5 +96,10 @@ Not met
   port's path (``cfg_in_data[5]`` to ``reg_wdata[29]``), while the ECO
   stage's last round read no endpoint under its hold margin of 5 ps. The
   ECO stage times the slow and fast corners in one session and sign-off
-  one corner at a time; whether that accounts for the difference was not
-  traced.
+  one corner at a time. A timing session in OpenROAD on the final
+  database, with the flow's functional constraints and the extracted
+  parasitics, read this path at +5.39 ps at FF with both corners loaded
+  and +4.68 ps with the fast corner alone (the input delay counts from a
+  reference clock pin that arrived 94.43 ps against 93.71); sign-off reads
+  +3.19 ps, and the remaining 1.5 ps were not traced. The probe's script
+  is not in the tree.

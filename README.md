@@ -141,9 +141,14 @@ nothing of the sign-off command is open at `ldc`. Open:
   from +2.0 to +10.4 ps (`runs/setup_margin_swaps.rst`), not adopted.
   Hold is met by +3.2 ps at FF on an input port's path, under the ECO
   stage's hold margin of 5 ps, though that stage's last round read no
-  endpoint under it; the ECO stage times both corners in one session and
-  sign-off one at a time, and whether that explains the difference was
-  not traced.
+  endpoint under it. The ECO stage times both corners in one session and
+  sign-off one at a time. On the final database of the build of 090c029,
+  a timing session in OpenROAD with the flow's constraints read this path
+  at +5.39 ps at FF with both corners loaded and +4.68 ps with the fast
+  corner alone: the port budget's reference clock pin arrives 0.72 ps
+  later with both loaded. Sign-off reads +3.19 ps; the other 1.5 ps were
+  not traced. The ECO stage's hold count has not been moved to a session
+  per corner.
 - hold cells and density: the fill slot registers of the lanes stand next
   to the banks and feed their write data over short wires; the build ends
   with 7,323 hold cells and a densest bin of 81.3% at global route, both
