@@ -384,9 +384,9 @@ In functional operation ``scan_en`` and ``scan_mode`` must be held low. In
 shift both are high. ``scan_en`` then opens every clock gate, root and leaf,
 and selects the scan inputs, and ``scan_mode`` bypasses the reset
 synchronizers.
-With ``scan_mode`` high the reset pins reach the registers directly and must
-meet setup and hold to their clock, and ``scan_mode`` may change only while
-both resets are asserted. Sign-off times two modes, ``func`` with both pins
+With ``scan_mode`` high the reset pins reach the registers directly; the
+limits that test mode then sets on them and on ``scan_mode`` are given once,
+in the interface specification, section Resets. Sign-off times two modes, ``func`` with both pins
 at 0 and ``shift`` with both at 1. Neither pin is timed as a switching
 signal, and there is no capture mode in the constraints.
 

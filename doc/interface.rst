@@ -326,7 +326,12 @@ domain's registers then take ``core_rst_n`` or ``ring_rst_n`` directly at their
 clock edges, so a domain leaves reset at the first rising edge of its clock at
 which its pin is high, and the ring node frames packets from that edge on
 instead of the third. The reset pins must then meet setup and hold to their
-clock, and ``scan_mode`` may change only while both resets are asserted.
+clock, a pulse of ``core_rst_n`` must also span a rising edge of
+``ring_clk``, and ``scan_mode`` may change only while both resets are
+asserted. The ring side sees the core reset only at its own clock edges, and
+it is there that it drops a CTRL request it has raised; a shorter pulse can
+leave that request standing, and the core then applies the CTRL write after
+the reset.
 
 Memory formats
 --------------
