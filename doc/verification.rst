@@ -641,9 +641,13 @@ page) meet the block in these runs:
 Results
 -------
 
-The table gives the runs of the RTL as it stood when this page was written
-(``SAMPLE_DEPTH`` 28), with the wall time of each run in Verilator 5.046
-(one thread, ``-O2``) on a shared machine.
+The table gives the runs of the RTL of commit 090c029 (``SAMPLE_DEPTH``
+28), run at commit 6d38854, whose RTL, bench and cases are the same. The
+bench is built as in Building and running, with Verilator 5.046 (one
+thread, ``-O2``), and each time is the median wall time of three runs one
+after another on a shared machine. On the older RTL of 474edcd ``hits``,
+``reset_ctrl`` and ``reset_copy`` failed, and the fixes since then make all
+three pass.
 
 .. list-table::
    :header-rows: 1
@@ -654,75 +658,78 @@ The table gives the runs of the RTL as it stood when this page was written
      - seconds
      - figures
    * - ``hits``
-     - fail
-     - 1.3
-     - hit_cycles_per_kpixel 5966 in frame 4 (194 by 48, latency 300),
-       2069 to 2151 in the other six (target at most 2,000); RTL of
-       474edcd, run of the bench of this page
+     - pass
+     - 1.7
+     - hit_cycles_per_kpixel 2000 (target at most 2,000), which is the
+       worst window of each of the seven wide frames (first in frame 1 at
+       pixel 1,312), over 31,624 windows. Narrow frames 2,358 to 2,466
+       cycles per 100 lines, the same as in the table of narrow lines
    * - ``reset_ctrl``
-     - fail
-     - 0.0
-     - a read after the first lost CTRL write (28 cycles); RTL of 474edcd
+     - pass
+     - 0.9
+     - 35 frames checked, 317 us simulated
    * - ``reset_copy``
-     - fail
-     - 0.4
-     - no frame of the new sets in the second round (ring reset 33 cycles
-       after CTRL); RTL of 474edcd
-   * - ``workload``
-     - pass
-     - 2.0
-     - underflow_cycles 0 (target 0)
-   * - ``workload_offset``
-     - pass
-     - 1.9
-     - offset_underflow_cycles 953
-   * - ``rotated``
-     - pass
-     - 0.7
-     - rotated_cycles_per_pixel 44 (45,319 cycles for 1,024 pixels);
-       run of commit 7285c3b with this run added in the working tree
-   * - ``standby``
      - pass
      - 0.2
-     -
+     - the new sets taken by frame 1 in all five rounds (ring reset 24 to 60
+       cycles after CTRL), 31 us simulated
+   * - ``workload``
+     - pass
+     - 0.9
+     - underflow_cycles 0 (target 0), active video from 9,445 to 99,259 ns
+   * - ``workload_offset``
+     - pass
+     - 1.0
+     - offset_underflow_cycles 959
+   * - ``rotated``
+     - pass
+     - 0.4
+     - rotated_cycles_per_pixel 44 (45,315 cycles for 1,024 pixels)
+   * - ``standby``
+     - pass
+     - 0.1
+     - standby from 4,419 to 14,415 ns
    * - ``reset_core``
      - pass
-     - 1.1
-     - reset_outstanding_reads 17, first_read_after_reset_cycles 141;
+     - 0.5
+     - reset_outstanding_reads 17, first_read_after_reset_cycles 141,
        test-mode frame matches
    * - ``reset_ring``
      - pass
-     - 0.4
-     - pixel gap 411 cycles in the reset, 444 before
+     - 0.3
+     - pixel gap 411 cycles in the reset, 439 before, three frames in the
+       reset
    * - ``errors``
      - pass
-     - 0.1
+     - 0.0
      - error_beats_sent 8, split_bursts 9
    * - ``edges``
      - pass
-     - 0.4
+     - 0.2
      -
    * - ``frames``
      - pass
-     - 0.5
-     - each step taken by the next frame
+     - 0.3
+     - each step taken by the next frame (frames 2 to 6)
    * - ``ring``
      - pass
      - 0.0
-     - ring_delay_cycles 2
+     - ring_delay_cycles 2, ring_fragments 2
    * - ``skew``
      - pass
-     - 1.1
+     - 0.9
      - four frames, 82 us simulated
    * - ``stalls``
      - pass
-     - 0.5
+     - 0.6
      - 56 frames, copy_open_reads 23, fast_frame_cycles 18,680 (limit
-       30,000); run of commit 86e67cc, 77 us simulated
+       30,000), 77 us simulated
    * - the twelve of ``design.json``
      -
-     - 8.6
-     -
+     - 6.2
+     - run one after another. The sign-off's bench check
+       (``--only design,bench``) passes them with the same figures, 16 of
+       16 items
 
 The sign-off's mutant check (``--only mutants``, run of commit 86e67cc)
 passes on this bench with no survivor: 30 of 30 caught in the draw over all
@@ -736,12 +743,13 @@ frames, and ``reset_ring`` catches a ring reset synchronizer that releases
 one edge early.
 
 With every register and memory of the RTL started at all ones, or at
-random with seeds 1 to 3 (Verilator ``--x-initial unique``), all twelve
-runs pass. ``rotated`` passes in the same four starts with the same figure.
+random with seeds 1 to 3 (Verilator ``--x-initial unique``), all fifteen
+runs of the table pass on the same RTL. ``rotated`` gives the same figure
+in all four starts.
 
-The sign-off's coverage check reaches 99.6% of the RTL's lines (1,597 of
-1,603) and 99.6% of its branches (725 of 728). The points left cannot be
-reached from the ports:
+The sign-off's coverage check (run of commit 58b5e34) reaches 99.6% of the
+RTL's lines (1,597 of 1,603) and 99.6% of its branches (725 of 728). The
+points left cannot be reached from the ports:
 
 .. list-table::
    :header-rows: 1
