@@ -731,10 +731,10 @@ three pass.
        (``--only design,bench``) passes them with the same figures, 16 of
        16 items
 
-The sign-off's mutant check (``--only mutants``, run of commit 86e67cc)
-passes on this bench with no survivor: 30 of 30 caught in the draw over all
-modules and 20 of 20 in control logic, with one more mutant proved
-equivalent. Before the fast frame of ``stalls`` a last use read of layer 1
+The sign-off's mutant check passes on this bench with no survivor: 30 of
+30 caught in the draw over all modules and 20 of 20 in control logic, with
+one more mutant proved equivalent (whole sign-off run of the build of
+090c029, ``runs/signoff_090c029.txt``). Before the fast frame of ``stalls`` a last use read of layer 1
 slot 10 with bit 6 stuck at one survived. The fast frame now stops there
 and misses its limit (300 of 320 pixels after 30,000 cycles). ``skew`` catches
 a stuck bit of tile y in the tile requests of layer 3, a wrong last-use
@@ -747,9 +747,28 @@ random with seeds 1 to 3 (Verilator ``--x-initial unique``), all fifteen
 runs of the table pass on the same RTL. ``rotated`` gives the same figure
 in all four starts.
 
-The sign-off's coverage check (run of commit 58b5e34) reaches 99.6% of the
-RTL's lines (1,597 of 1,603) and 99.6% of its branches (725 of 728). The
-points left cannot be reached from the ports:
+In the same sign-off run the coverage check reaches 99.8% of the RTL's
+lines (1,625 of 1,628) and 99.7% of its branches (737 of 739), by the
+bench alone. Two points are not reached, and inputs that reach them exist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - point
+     - what reaches it
+   * - ``ldc_frame_ctrl``, a copy without a size that ends after the
+       frame enable was written to zero (lines 85 to 87)
+     - a global set of size zero committed, CTRL written to one and then
+       to zero while the copies repeat. No run of the bench writes CTRL to
+       zero in that state.
+   * - ``ldc_fill``, the stall guard's count held at its top (the ``else``
+       at line 103)
+     - a decoder stalled for 63 cycles in a row. No run stalls a decoder
+       that long.
+
+The coverage check leaves out three points that cannot be reached from the
+ports:
 
 .. list-table::
    :header-rows: 1
@@ -771,15 +790,12 @@ points left cannot be reached from the ports:
 
 The test-mode part of ``reset_core`` reaches the bypass of the reset
 synchronizers, and the steep frame of ``stalls`` the two tag bypasses of the
-slot tags. The sign-off's gate-level runs (``gatesim``) ran in the whole sign-off
-run on the routed block (run of commit dc22944 on the build of a46aef3,
-``runs/signoff_dc22944.txt``): every run of the bench passed on the
-synthesized netlist and on the final netlist of the routed layout, from
-three random starts and from all ones (24 of 24 items). They had passed
-before on a final netlist written from the global-route database of the
-build of commit a2fbed2 (``runs/signoff_grt_a2fbed2.txt``). On the same
+slot tags. In the whole sign-off run of the build of 090c029 the gate-level
+runs (``gatesim``) pass: each of the twelve runs of ``design.json`` passes
+on the synthesized netlist and on the final netlist of the routed layout,
+from three random starts and from all ones (24 of 24 items). On the same
 final netlist the scan shift passes through all 40 chains and the standby
-power ratio is 2.14% (``runs/measure_final_dc22944.txt``).
+power ratio is 7.74% at SS and 2.07% at TT (``runs/build_090c029.rst``).
 
 Limits of the bench
 -------------------
