@@ -524,10 +524,17 @@ showed 2,852 hold misses that the tree stage had closed.
 
 The SRAM clock pins are taken off the net before the tree, since the
 builder would give the ten macros a tree of their own. Afterwards each
-macro is clocked through a BUFx12 at its pin from the input of the leaf
-buffer nearest that pin. The macro then sees the edge about one leaf
-buffer and one leaf gate before the registers around it, which covers most
-of its 50 ps hold and gives the read path the same time back.
+macro is clocked through a BUFx12 at its pin from a node of the tree above
+the leaf buffer nearest that pin. For the two mesh macros the node is that
+leaf buffer's input, so they see the edge about one leaf buffer and one
+leaf gate before the registers around them. The eight banks take the node
+two buffers higher and see the edge about 35 ps (FF) to 70 ps (SS) before
+their registers, which covers their 50 ps hold on the write data. Every
+path into and out of a bank had over 250 ps of setup slack at SS, so the
+write-data paths need no hold cells, where 4,790 delayed them before
+(``runs/sram_clock_levels.rst``). The mesh macros take their write data
+from the AXI beat through a four-way select, and two levels up that path
+missed setup by 41 ps at global route.
 
 Once the tree is built, the scan chains are reordered by leaf net. Each
 chain keeps its flops, its first and last flop and its synchronizer pairs,

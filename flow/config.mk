@@ -111,6 +111,9 @@ PLACE_REPAIR ?= 1
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
+# Tree levels between the node that clocks a macro and the input of the
+# leaf buffer nearest its clock pin, by macro (flow/cts.tcl)
+CTS_SRAM_TREE_LEVELS = fakeram7_256x256 2 fakeram_256x64 0
 CTS_ROOT_GATE = ICGx1_ASAP7_75t_L
 # Leaf clusters: at most 16 registers within 20 um under one gate, whose
 # drive is then stepped until its delay to the registers lies within 5 ps

@@ -78,15 +78,21 @@ foreach inst [$block getInsts] {
 }
 balance_always_on [[$block findBTerm core_clk] getNet] $root_gate $::env(CTS_ALWAYS_ON_BUFFER) [expr {$total / $count}] $::env(CTS_ALWAYS_ON_STEP_PS)
 
-# SRAM clocks, a little ahead of their input registers
-# Each macro is clocked through a buffer of its own at the pin, from the
-# input of the leaf buffer nearest that pin, which lies one leaf buffer and
-# one leaf gate above the registers around the macro. The macro then sees
-# the edge a little before those registers do, which covers most of the
-# macro's 50 ps hold on its inputs and gives its read path the same time
-# back. Traced through the register behind the first address bit instead,
-# four banks shared one node 150 um from some of them, and their clocks
-# came 80 to 140 ps late at FF.
+# SRAM clocks, ahead of their input registers
+# Each macro is clocked through a buffer of its own at the pin, from a tree
+# node some buffers above the input of the leaf buffer nearest that pin
+# (CTS_SRAM_TREE_LEVELS, by macro). The registers around the macro sit one
+# leaf buffer, one leaf gate and those levels below that node, so the macro
+# sees the edge earlier by about that much.
+# The banks go two levels up, which covers their 50 ps hold on the inputs:
+# every path into and out of a bank had over 250 ps of setup slack at SS
+# (build of 090c029), and there 4,790 of the 7,323 hold cells delayed the
+# banks' write data with the banks clocked from the leaf buffer's input.
+# The mesh macros stay there, since their write data comes straight from
+# the AXI beat and missed setup by 41 ps at global route two levels up.
+# Traced through the register behind the first address bit instead, four
+# banks shared one node 150 um from some of them, and their clocks came 80
+# to 140 ps late at FF.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*_core_gclk [$inst getName]]} {
@@ -111,6 +117,14 @@ foreach pin $macro_pins {
     error "no leaf buffer of the main tree found for [$macro getName]"
   }
   set node [[$nearest findITerm A] getNet]
+  set levels [dict get $::env(CTS_SRAM_TREE_LEVELS) [[$macro getMaster] getName]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$node getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      error "no tree buffer $level levels above [$nearest getName] for [$macro getName]"
+    }
+    set node [[[$driver getInst] findITerm A] getNet]
+  }
   set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]
   set clock_net [odb::dbNet_create $block clknet_${name}]
   $clock_net setSigType CLOCK
@@ -120,8 +134,8 @@ foreach pin $macro_pins {
   $pin connect $clock_net
   $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  utl::report [format "%s/clk from %s, input of %s %.1f um away" [$macro getName] [$node getName] \
-    [$nearest getName] [expr {double($best) / $dbu}]]
+  utl::report [format "%s/clk from %s, %d levels above the input of %s %.1f um away" [$macro getName] \
+    [$node getName] $levels [$nearest getName] [expr {double($best) / $dbu}]]
 }
 
 set_propagated_clock [all_clocks]
