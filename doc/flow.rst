@@ -528,11 +528,11 @@ macro is clocked through a BUFx12 at its pin from a node of the tree above
 the leaf buffer nearest that pin. For the two mesh macros the node is that
 leaf buffer's input, so they see the edge about one leaf buffer and one
 leaf gate before the registers around them. The eight banks take the node
-two buffers higher and see the edge about 35 ps (FF) to 70 ps (SS) before
-their registers, which covers their 50 ps hold on the write data. Every
-path into and out of a bank had over 250 ps of setup slack at SS, so the
-write-data paths need no hold cells, where 4,790 delayed them before
-(``runs/sram_clock_levels.rst``). The mesh macros take their write data
+two buffers higher and see the edge about 35 ps (FF) and 70 ps (SS)
+before the register mean at the tree stage, which covers their 50 ps hold
+on the write data. Every path into and out of a bank had over 250 ps of
+setup slack at SS, and the hold cells fell from 7,323 to 2,964, 4,790 of
+which had delayed the banks' write data (``runs/build_7decf8c.rst``). The mesh macros take their write data
 from the AXI beat through a four-way select, and two levels up that path
 missed setup by 41 ps at global route.
 

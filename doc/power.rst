@@ -70,7 +70,11 @@ workload and 1.119 mW in standby at TT (2.07%), 47.534 and 3.680 mW at SS
 (7.74%), and 87.8 mW in all at TT, 109.4 mW with the sign-off's macro
 addition (``runs/power_report_090c029.txt``); the build of 7ec7c7b, with
 the RTL before its last mend, read within 0.6% of each
-(``runs/power_report_7ec7c7b.txt``). Standard cells
+(``runs/power_report_7ec7c7b.txt``). The build of 7decf8c, whose banks
+are clocked two tree levels early and which has 4,359 fewer hold cells,
+reads 54.122 mW of standard cells on the workload and 1.118 mW in standby
+at TT (2.07%), 47.504 and 3.678 mW at SS (7.74%), and 87.7 mW in all at
+TT (``runs/power_report_7decf8c.txt``). Standard cells
 take each corner's Liberty (TT at 0.70 V and 25 C, SS at 0.63 V and 100 C).
 The SRAMs have a typical-only Liberty (0.70 V, 25 C), which serves at both
 corners, so every figure with an SRAM in it is an estimate.

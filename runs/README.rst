@@ -562,6 +562,26 @@ the clock tree on.
      - router 49,171, 6,609, 5,773, 216, 30, 4, 4, 0 in 57.8 min at 32.3 GB; ECO 37.8 min at 31.9 GB (no leaf gate split, two router runs in round 1, one stopped on DRT-1231)
      - 117,455 at synthesis
      - 24,938
+   * - every SRAM clocked two tree levels above the leaf buffer nearest its pin, from the placement of the build of 090c029 (``build_7decf8c.rst``)
+     - 6d38854 with the first form of the change
+     - global route; stopped early in detailed routing
+     - -10.9 at SS at global route (-40.8 before repair, at a mesh SRAM's ``wd_in``)
+     -
+     - -6.3 ps at FF at global route; 2,189 hold cells at the tree stage
+     - 0
+     -
+     - 117,455 at synthesis
+     -
+   * - whole ``make signoff`` from the clock tree on, the eight banks clocked two tree levels early and the mesh SRAMs as before, on the placement of the build of 090c029 (``build_7decf8c.rst``, ``signoff_7decf8c.txt``, ``power_report_7decf8c.txt``)
+     - 7decf8c
+     - SIGNOFF PASS ldc, 28 passed; every own script passes (skew 70.2 ps, utilization 51.95%); clock-pin slew 44.3 ps at TT
+     - +2.2 at SS (TT +150.5, FF +211.9), func
+     - 0
+     - +5.0 ps at FF, +15.7 at SS, +9.1 at TT; 2,964 hold cells
+     - 0 at global route; densest bin 71.2%
+     - router 48,556, 6,941, 5,772, 186, 32, 1, 1, 0 in 54.0 min at 32.3 GB; ECO 50.8 min at 31.7 GB (two leaf gates split, no router run stopped on DRT-1231)
+     - 117,455 at synthesis
+     - 24,627
 
 Where the router's markers lie: ``runs/route_padded.txt`` holds the padded
 build's first three passes and, from ``flow/drc_map.py``, the markers per

@@ -33,16 +33,16 @@ ldc,bench_split_bursts,9
 ldc,bench_standby_end_ns,14415
 ldc,bench_standby_start_ns,4419
 ldc,bench_underflow_cycles,0
-ldc,cell_area_um2,24937.6
+ldc,cell_area_um2,24626.7
 ldc,core_area_um2,82529.8
 ldc,die_area_um2,85030.6
 ldc,excepted_endpoints,7490
 ldc,exceptions,20
-ldc,hold_slack_ns,0.003188
+ldc,hold_slack_ns,0.005003
 ldc,max_delays_ns,10.833
 ldc,period_ns,0.833
-ldc,power_mw,110.273
-ldc,setup_slack_ns,0.002643
+ldc,power_mw,110.257
+ldc,setup_slack_ns,0.002198
 ldc,synth_cells,117455
-ldc,timed_endpoints,155024
-ldc,wire_length_um,1.34137e+06
+ldc,timed_endpoints,155028
+ldc,wire_length_um,1.33045e+06
